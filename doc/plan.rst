@@ -1,0 +1,984 @@
+=========================
+Staffa-LMD specification
+=========================
+
+Staffa-LMD is the lane-marking detector of a front-camera driver-assist SoC.
+It takes the camera's 1920 x 1080p60 luma stream, resamples every frame into
+a 512 x 512 bird's-eye view, and reports lane markings as run-length point
+records. Each output row is interpolated from two source rows by four lanes
+that work on adjacent columns, filtered by a dark-light-dark box filter,
+compared against its local mean and the previous frame's background level, and
+reduced to runs of marked columns. Records leave through a 256-entry FIFO on a
+valid/ready port, and every frame ends with a status trailer.
+
+The block is one flat level (``lmd``) in IHP SG13G2 at 135 MHz with 14 SRAM
+macros and about 32,000 cells, with ``LANES`` = 4. The ports and the outcome
+of every access collision are given in the interface specification.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Stream receive
+     - ``lmd_stream_rx``
+     - Registers the stream at the west edge, counts beats and lines, writes
+       the line buffer, parses and checks configuration packets
+   * - Configuration
+     - ``lmd_config``
+     - Pending and active sets, swap at ``pix_sof``, row table and its flags
+   * - Line buffer
+     - ``lmd_line_buffer``
+     - Eight two-port banks, read window and its capture registers
+   * - Row setup
+     - ``lmd_row_setup``, ``lmd_recip``
+     - Row scheduler, table read, Newton reciprocal on one shared multiplier,
+       source row, step, start column and fetch mode
+   * - Fetch and interpolate
+     - ``lmd_fetch``, ``lmd_lane`` x 4
+     - Running-sum source address, window base, 2 x 2 tap selection, bilinear
+       weighting
+   * - Ridge filter
+     - ``lmd_ridge``
+     - Running sums, box sums for widths 2 to 16, eligibility at row edges
+   * - Threshold
+     - ``lmd_threshold``
+     - Background read, compare, background update
+   * - Extraction
+     - ``lmd_extract``
+     - Runs, records, frame counters and trailer
+   * - Output FIFO
+     - ``lmd_out_fifo``
+     - 256 entries, trailer register, two-entry output stage
+
+Pixel stream
+============
+
+A beat is a cycle with ``pix_valid`` high. The stream has no ready and the
+block accepts every beat. ``pix_data[7:0]`` is the leftmost of the four pixels,
+so source column ``X`` of a line is byte ``X mod 4`` of beat ``X >> 2``.
+
+A frame begins with the beat that carries ``pix_sof``. It contains
+``frame_lines`` pixel lines of 480 beats, numbered 0 to ``frame_lines`` - 1,
+where ``frame_lines`` is the active value. ``pix_eol`` marks the last beat of
+every line. The beats after the last pixel line and before the next ``pix_sof``
+are configuration packets (blanking). At 1080p60 a line takes 2,000 cycles,
+of which 480 carry beats, but the block places no limit on the gaps between
+beats or lines.
+
+Beats of a line are numbered ``b`` = 0 to 479. A line *starts* when its first
+beat is accepted and is *complete* when its last beat is accepted. Beat ``b``
+of line ``r`` is written to the line buffer as it arrives.
+
+Stream errors
+-------------
+
+Each of these events adds one to the frame's stream-error count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Handling
+   * - Long line
+     - Beat 479 (the 480th) of a line lacks ``pix_eol``. The line is
+       complete at that beat. The following beats are discarded up to and
+       including the next beat with ``pix_eol``. A ``pix_sof`` among them
+       starts a frame, and is an early ``pix_sof`` only if fewer than
+       ``frame_lines`` lines are complete.
+   * - Short line
+     - ``pix_eol`` arrives on beat ``b`` < 479. The line is complete at that
+       beat. Words ``b`` + 1 to 479 of its slot are not written and keep their
+       previous contents.
+   * - Early ``pix_sof``
+     - ``pix_sof`` arrives before ``frame_lines`` lines are complete, also in
+       the middle of a line. The new frame starts with this beat, which is
+       beat 0 of its line 0, and the error is counted in the trailer of the
+       frame that ended.
+
+After reset every beat is discarded, without counting, until the first beat
+with ``pix_sof``. A ``pix_sof`` that arrives in blanking in the middle of a
+packet is not a stream error. The packet is rejected and the frame starts.
+
+Configuration packets
+=====================
+
+You send configuration in blanking as packets. A packet is a header beat,
+``count`` payload beats and one check beat, and ``pix_eol`` is on the check
+beat and on no earlier beat of the packet.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Value
+   * - [31:24]
+     - code
+     - 8'hA5
+   * - [23:20]
+     - type
+     - 1 camera model, 2 thresholds, 3 row table
+   * - [19:10]
+     - first
+     - first row-table entry (type 3 only, ignored otherwise)
+   * - [9:0]
+     - count
+     - payload beats: 4 for type 1, 2 for type 2, 1 to 512 for type 3 with
+       first + count <= 512
+
+The check beat must equal the XOR of the header and every payload beat, XORed
+with 32'h5A5A_5A5A.
+
+Acceptance
+----------
+
+A packet is accepted when all of these hold: the code is 8'hA5, the type and
+count are legal, ``pix_eol`` is on the check beat and on no earlier beat, the
+check beat matches, and the field checks of its type pass (``frame_lines`` 2
+to 1,080 and ``x_c`` 0 to 1,919 for a camera packet). A row-table packet is
+also refused at its header while the current frame's row sequence is still
+running (see `Row scheduling`_).
+
+Every packet that is not accepted adds one to the frame's rejected-packet
+count, once, and is handled as follows:
+
+* A header that fails (code, type, count, range, or a row-table header while
+  rows are running) ends the packet. The beats are discarded up to and
+  including the next beat with ``pix_eol``, which may be the header itself.
+  Nothing is written and no flag changes.
+* ``pix_eol`` on a header or payload beat ends the packet at that beat.
+* A check beat without ``pix_eol`` ends the packet. The beats that follow are
+  discarded up to and including the next beat with ``pix_eol``.
+* A ``pix_sof`` ends the packet and starts the frame.
+
+A line of pixels that arrives in blanking, for example after a lost
+``pix_sof``, is parsed as a packet and in practice fails at its header, so
+each such line counts as one rejected packet.
+
+Camera and threshold payloads are collected in a shadow register and copied
+to the pending set only when the packet is accepted. Row-table payload beats
+write the table as they arrive (see `Row table`_).
+
+Configuration fields
+--------------------
+
+Camera and threshold fields have a pending copy, written on acceptance, and an
+active copy, loaded from the pending copy at every accepted ``pix_sof``
+(the swap). The active copy governs the whole frame that begins there. Reset
+sets both copies to the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 11 16 11 35
+
+   * - Field
+     - Packet, word, bits
+     - Width
+     - Format
+     - Reset
+     - Meaning
+   * - ``frame_lines``
+     - 1, w0, [10:0]
+     - 11
+     - unsigned, 2 to 1,080
+     - 1080
+     - pixel lines per frame
+   * - ``y_h``
+     - 1, w1, [11:0]
+     - 12
+     - signed
+     - 0
+     - horizon row, source rows
+   * - ``x_c``
+     - 1, w1, [27:16]
+     - 12
+     - unsigned, 0 to 1,919
+     - 960
+     - centre column, source columns
+   * - ``f_h``
+     - 1, w2, [15:0]
+     - 16
+     - unsigned 12.4
+     - 0
+     - focal length times camera height (pixel metres)
+   * - ``f_x``
+     - 1, w2, [31:16]
+     - 16
+     - unsigned 8.8
+     - 0
+     - focal length times lateral size of one output column (pixel metres)
+   * - ``bg_default``
+     - 1, w3, [7:0]
+     - 8
+     - unsigned
+     - 128
+     - background level used while stored levels are not valid
+   * - ``t_c``
+     - 2, w0, [7:0]
+     - 8
+     - unsigned
+     - 16
+     - contrast threshold
+   * - ``t_b``
+     - 2, w0, [15:8]
+     - 8
+     - unsigned
+     - 8
+     - background offset
+   * - ``run_min``
+     - 2, w1, [8:0]
+     - 9
+     - unsigned, 0 acts as 1
+     - 1
+     - shortest reported run
+   * - ``run_max``
+     - 2, w1, [17:9]
+     - 9
+     - unsigned, 0 means no limit
+     - 0
+     - longest reported run
+
+Payload bits not listed are ignored. ``camera_valid`` is cleared by reset and
+set when a camera packet is accepted.
+
+Row table
+---------
+
+The row table has 512 entries of 32 bits, entries 0 to 255 in one
+RM_IHPSG13_1P_256x32 macro and 256 to 511 in the other. Entry ``i`` describes
+output row ``i``: ``Z`` = bits [15:0], the depth in metres as unsigned 8.8,
+and ``w`` = bits [20:16], the filter width. The other bits are stored and
+ignored. The table has no reset value.
+
+Payload beat ``j`` (1 to ``count``) of a row-table packet whose header passed
+writes entry ``first`` + ``j`` - 1 when it arrives, whether or not the packet
+is accepted in the end. The table is written in the order of arrival and is
+read by the next enabled frame.
+
+``table_complete`` records whether the whole table came from accepted packets.
+It uses a coverage pointer ``E`` (0 to 512):
+
+* Reset clears ``table_complete`` and sets ``E`` to 0.
+* The first payload beat of a row-table packet clears ``table_complete``. If
+  the flag was set at that beat, ``E`` is set to 0.
+* When a row-table packet is accepted and ``first`` <= ``E``, ``E`` becomes
+  max(``E``, ``first`` + ``count``). If ``E`` is then 512,
+  ``table_complete`` is set.
+* When a row-table packet whose header passed is rejected later, ``E`` is
+  set to 0.
+
+You must therefore send a table as packets in ascending order of entries,
+with no gaps, for example one packet of 512 entries or two of 256.
+
+Frames
+======
+
+Every accepted ``pix_sof`` starts a frame. The first frame after reset has
+frame number 0, and the number increases by one, modulo 256, at every later
+``pix_sof``.
+
+A frame is *enabled* if ``camera_valid`` and ``table_complete`` are both set at
+its ``pix_sof``. A disabled frame runs no rows, writes no background word,
+emits no record, and still sends its trailer with the disabled flag set.
+
+``bg_valid`` is cleared by reset only. It is set when an enabled frame has
+written the background words of all 512 rows (processed or skipped), which
+happens at the write of row 511 when no row of the frame was cancelled. A
+frame samples ``bg_valid`` at its ``pix_sof``. While the sampled value is 0,
+the frame compares against ``bg_default`` and never reads the background
+macros, and its trailer has the background-default flag set. Row-table and
+camera packets do not change ``bg_valid``.
+
+Row setup
+=========
+
+For every row ``i`` of an enabled frame, row setup reads table entry ``i``
+and computes the row's source position, step and start column with the active
+camera fields. All quantities below are integers. ``>>`` on a signed value is
+an arithmetic shift, which rounds towards minus infinity.
+
+Reciprocal
+----------
+
+1. ``p`` is the bit index of the leading one of ``Z`` (0 to 15).
+2. ``M = Z << (15 - p)``, a 16-bit value with bit 15 set, so that
+   ``M / 2^15`` is in [1, 2).
+3. ``k = M[14:11]`` and ``r = SEED[k]``, where
+   ``SEED[k] = round(2^22 / (33 + 2k))`` (no value is a half):
+
+   ======  =======  ======  =======  ======  =======  ======  =======
+   ``k``   SEED     ``k``   SEED     ``k``   SEED     ``k``   SEED
+   ======  =======  ======  =======  ======  =======  ======  =======
+   0       127100   4       102300   8       85598    12      73584
+   1       119837   5       97542    9       82241    13      71090
+   2       113360   6       93207    10      79138    14      68759
+   3       107546   7       89241    11      76260    15      66576
+   ======  =======  ======  =======  ======  =======  ======  =======
+
+4. Two Newton steps, each:
+
+   * ``t = (M * r) >> 15``, kept to 19 bits (modulo 2^19)
+   * ``e = 2^18 - t``, clamped to 0 .. 2^18 - 1
+   * ``r = (r * e) >> 17``, clamped to at most 2^18 - 1
+
+5. ``rr`` is ``r`` after the second step. It approximates
+   ``2^17 / (M / 2^15)`` to within one unit, and ``1 / Z`` in metres is
+   ``rr * 2^-(9 + p)``.
+
+The products are 16 x 18 and 18 x 18 bits and use one 18 x 18 unsigned
+multiplier with four pipeline stages, shared by the four Newton products and
+the two products below.
+
+Source row, step and start column
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Quantity
+     - Formula
+     - Format
+   * - Row position
+     - ``P = f_h * rr``, ``s16 = 16 * y_h + (P >> (9 + p))``
+     - signed, 1/16 source row (27 bits suffice)
+   * - Source row
+     - ``y = s16 >> 4``, ``fy = s16 mod 16``
+     - integer, 4-bit fraction
+   * - Step
+     - ``Q = f_x * rr``, ``step = Q >> (5 + p)``
+     - unsigned 4.12 source columns per output column, after the range check
+   * - Start column
+     - ``x0 = 4096 * x_c - 256 * step``
+     - signed 14.12 (26 bits)
+
+Example, with ``f_h`` = 35,360 (1,700 px at 1.3 m), ``f_x`` = 6,800 (1,700 px
+times 8 m over 512 columns) and ``y_h`` = 400: ``Z`` = 1,280 (5.0 m) gives
+``s16`` = 13,472 (``y`` = 842, ``fy`` = 0) and ``step`` = 21,760 (5.3125).
+
+Fetch mode
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode
+     - Step (4.12)
+     - Columns per cycle
+     - Fetch cycles per row
+   * - shared (0)
+     - ``step`` <= 14,336 (3.5)
+     - 4 (lanes 0 to 3 together)
+     - 128
+   * - pair (1)
+     - 14,336 < ``step`` <= 40,960 (10.0)
+     - 2 (lanes 0, 1 then 2, 3)
+     - 256
+   * - single (2)
+     - 40,960 < ``step`` < 65,536 (16.0)
+     - 1 (lanes 0, 1, 2, 3 in turn)
+     - 512
+
+The bounds come from the 16-pixel window. The window base is the word that
+holds the leftmost tap of the first lane of the cycle, so that tap sits at
+offset 0 to 3. With ``n`` lanes in one cycle the rightmost tap is at most
+3 + floor(frac + (``n`` - 1) ``step``) + 1, which stays within offset 15 for
+``step`` <= 3.5 with four lanes and ``step`` <= 10 with two.
+
+Static validity
+---------------
+
+Row ``i`` is skipped (see `Skipped and cancelled rows`_) if any of these holds:
+
+* ``Z`` = 0, or ``w`` < 2, or ``w`` > 16
+* ``Q >> (5 + p)`` >= 65,536 (step of 16 or more)
+* ``y`` < 0, or ``y`` + 1 > ``frame_lines`` - 1
+* ``s16`` is below the ``s16`` of the latest earlier row of this frame that
+  passed every check in this list (the first such row has no reference)
+
+These checks depend on the table and the active set only, not on timing.
+
+Row scheduling
+==============
+
+Rows are taken in order 0 to 511 in every enabled frame. Row 0's table read
+waits for the swap at ``pix_sof``, so it always uses the new active set and
+the table as it stands at ``pix_sof``.
+
+A statically valid row *goes* (issues its first fetch address) when both of
+these hold:
+
+* source line ``y`` + 1 of the current frame is complete, and
+* the fetch engine has issued the last fetch of the previous row.
+
+The interval from the table read whose result a row uses to its go is at
+least 27 and at most 32 cycles, waits included. The scheduler issues the read
+27 to 32 cycles before the fetch engine frees up. A row that finds line
+``y`` + 1 incomplete waits, and when the line completes it is set up again
+from a fresh read of the same entry (the entry cannot change in the meantime).
+An assertion in ``lmd_row_setup`` checks the interval in every simulation.
+
+Late rows
+---------
+
+A statically valid row is skipped as late when source line ``y`` + 3 has
+started at or before the cycle of its go, or starts while the row waits. It
+counts as skipped and as an overrun. A row that passes this check is never
+overwritten by line ``y`` + 4 while the stream has no short lines, because
+line ``y`` + 4 starts at least 481 cycles after the go. In single mode column
+``c`` is issued ``c`` cycles after the go and reads source column
+``x_c + (c - 256) step`` or beyond, which passes 1,919 by column 448, and in
+the other modes a row fetches for at most 256 cycles.
+
+A short line can let line ``y`` + 4 start while a row still fetches from
+line ``y``. At the first beat of line ``y`` + 4, before that beat is written,
+every row in progress is then cancelled in the same way as at ``pix_sof``
+(see `Cancel at pix_sof`_) and counts as skipped, and the row that was
+fetching also counts as an overrun. The frame goes on with the next row, so
+line ``y`` + 4 never overwrites a word that a row still reads.
+
+Schedule bounds
+---------------
+
+The schedule is not cycle-exact. With ``F`` the cycle after the previous
+row's last fetch (the cycle of ``pix_sof`` for the first row that goes in a
+frame), ``D`` the cycle of the last beat of line ``y`` + 1, and ``k`` the
+number of rows skipped since the previous row went, a row goes no earlier
+than ``max(F, D + 1)`` and no later than ``max(F, D + 40) + 32 k``. When a
+row's line ``y`` + 1 was complete 40 cycles before ``F`` and no row was
+skipped since the previous go, the row goes exactly at ``F``, so rows of one
+source line are fetched back to back.
+
+A processed row ends no later than 160 cycles after its last fetch. After a
+cancel by line ``y`` + 4 the fetch engine takes the next row within 32
+cycles, so ``F`` for that row is at most 32 cycles after the cancel.
+
+Skipped and cancelled rows
+--------------------------
+
+A *skipped* row (statically invalid or late) has no fetches and no records.
+Its background word is written with ``bg_default`` in all eight segments,
+and it adds one to the skipped-row count. A skipped row's setup occupies row setup for at most 32
+cycles.
+
+A *cancelled* row (at ``pix_sof`` or by line ``y`` + 4) stops its fetches.
+Its records that have not yet entered the FIFO are discarded, so the records
+that reached the FIFO (delivered or dropped) are the first records of the row
+in order, possibly none. Its background word is not written, and it adds one
+to the skipped-row count.
+
+Cancel at pix_sof
+-----------------
+
+An accepted ``pix_sof`` ends the frame in this order:
+
+1. Every row in progress is cancelled. A row is in progress from its go
+   until it ends, which is when its last group has left the extraction unit
+   and its background word is written in the same cycle. At most two rows
+   (one fetching, one finishing) are in progress at a time.
+2. Rows that have not gone are abandoned. They are not counted and their
+   background words are not written.
+3. The trailer of the ended frame is taken (see `Output FIFO and
+   back-pressure`_). It includes the cancelled rows, the early-``pix_sof``
+   error and every record dropped before it.
+4. The swap loads the active set, ``bg_valid`` is sampled and the new frame's
+   row 0 is read. No record of the new frame can enter the FIFO ahead of the
+   trailer.
+
+The first ``pix_sof`` after reset sends no trailer.
+
+End of the row sequence
+-----------------------
+
+The row sequence of a frame ends (``rows_done``) when row 511 has gone or
+been skipped. Row setup reads no table entry after that until the next
+``pix_sof``. ``rows_done`` is set by reset and at the ``pix_sof`` of a
+disabled frame, and cleared at the ``pix_sof`` of an enabled frame.
+Row-table packets are refused while it is clear.
+
+With a table that maps at most eight rows to each source line, at most 16
+rows (those on the last two source pairs) can still be waiting when the last
+pixel line completes, so the sequence ends within
+16 x (512 + 32) + 512 x 32 = 25,088 cycles after it. A host that sends
+row-table packets 26,000 cycles (13 line times) or more after the last pixel
+line is never refused.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Cycles
+   * - Source line at 1080p60 and 135 MHz
+     - 2,000
+   * - One row, shared mode
+     - 128
+   * - Eight rows in one line, shared mode, back to back
+     - 8 x 128 + 32 = 1,056, leaving 944
+   * - Row setup, table read to go
+     - 27 (limit 32)
+   * - Goal for ``row_cycles`` (eight rows a line)
+     - 2,000 / 8 = 250
+
+Rows of one source pair must fit their line: their fetch cycles plus 32 must
+not exceed 2,000, or the later rows fall behind and become late. In pair mode
+this allows seven rows a line and in single mode three. A pair-mode row needs
+``step`` > 3.5, which occurs only near the camera where the rows spread over
+several source lines. With the example camera and a table spaced evenly in
+``Z`` from 28.5 m to 5 m, a shared row at 28.5 m lies 0.125 source rows from
+its neighbour and a pair row at 7.6 m lies 1.76 source rows from its
+neighbour.
+
+The testbench prints ``FIGURE row_cycles N``. ``N`` is the longest interval,
+in cycles, between the transfers of the records of one painted line in two
+consecutive output rows that use the same source rows, over a frame whose far
+band maps eight rows to each source line, with ``pt_ready`` held high.
+
+Line buffer
+===========
+
+The line buffer holds four source rows in eight RM_IHPSG13_2P_256x32 banks.
+Port A writes and port B reads.
+
+==================  ==========================================
+Item                Value
+==================  ==========================================
+Bank of row r       ``(r & 1) * 4 + (b & 3)`` for word ``b``
+Address             ``((r >> 1) & 1) * 120 + (b >> 2)``
+Used addresses      0 to 239 of each bank
+Slot of row r       ``r mod 4``
+==================  ==========================================
+
+Line ``r`` therefore overwrites line ``r`` - 4. The slots are not cleared at
+``pix_sof`` or reset. After reset their contents are unknown.
+
+In each fetch cycle the fetch engine forms the window base
+``W = (ix_first) >> 2``, where ``ix_first`` is the source column (see
+`Interpolation`_) of the first lane active in that cycle. The four banks of
+row ``y``'s parity read words ``W`` to ``W`` + 3 (word ``W`` + ``j`` from bank
+``(W + j) & 3``) and the four banks of row ``y`` + 1's parity do the same. A
+word outside 0 to 479 is not read. Every ``B_DOUT`` bit is captured in a
+register beside the macro with no logic between, and the 256 captured bits
+reach the lanes through one more register stage.
+
+Interpolation
+=============
+
+Output column ``c`` (0 to 511) of the row has the source position
+``X = x0 + c * step`` (exact, signed, 1/4096 source columns), with
+``ix = X >> 12`` and ``fx = X[11:8]``. ``S(r, x)`` is pixel ``x`` of line
+buffer slot ``r mod 4``, or 0 when ``x`` < 0 or ``x`` > 1,919. The taps are:
+
+* ``a = S(y, ix)``, ``b = S(y, ix + 1)``
+* ``cc = S(y + 1, ix)``, ``d = S(y + 1, ix + 1)``
+
+and the interpolated pixel is::
+
+    h0   = a  * (16 - fx) + b * fx
+    h1   = cc * (16 - fx) + d * fx
+    q(c) = (h0 * (16 - fy) + h1 * fy + 128) >> 8
+
+``q(c)`` is 8 bits. The fetch engine always hands the filter groups of four
+columns (``4g`` to ``4g`` + 3, ``g`` = 0 to 127) in order, whatever the mode,
+and every group carries its row number so that rows never mix.
+
+Ridge filter
+============
+
+For column ``c`` and the row's width ``w`` (2 to 16), with ``h = w >> 1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Box
+     - Columns summed (``q``)
+   * - centre ``C(c)``
+     - ``c - h`` to ``c - h + w - 1``
+   * - left ``L(c)``
+     - ``c - h - w`` to ``c - h - 1``
+   * - right ``R(c)``
+     - ``c - h + w`` to ``c - h + 2w - 1``
+
+``D(c) = 2 C(c) - L(c) - R(c)``, a signed 14-bit value. Column ``c`` is
+*eligible* only if ``c - h - w >= 0`` and ``c - h + 2w - 1 <= 511``, so no box
+reaches past the row's own columns 0 and 511. The eligible columns are
+``h + w`` to ``512 - 2w + h``.
+
+Threshold and background
+========================
+
+The background levels are stored per output row as one 64-bit word, segment
+``k`` (columns ``64k`` to ``64k + 63``) in bits [8k+7:8k]. Row ``i`` is at
+address ``i >> 1`` of background macro ``i & 1`` (two RM_IHPSG13_1P_256x64).
+
+For column ``c`` of row ``i``, ``bg(c)`` is segment ``c >> 6`` of the word
+last written for row ``i``, or ``bg_default`` when the frame's sampled
+``bg_valid`` is 0. A column is *marked* when::
+
+    eligible(c)  and  D(c) > 2 * w * t_c  and  C(c) > w * (bg(c) + t_b)
+
+All three terms are compared as unsigned or signed integers without
+truncation (``C`` <= 4,080, ``2 w t_c`` <= 8,160, ``w (bg + t_b)`` <= 8,160).
+
+When a processed row ends (its last group leaves the extraction unit) the new
+word is written at the row's address, segment ``k`` being
+``(q(64k) + ... + q(64k + 63)) >> 6``. The word is read once at the start of
+the row and written once at its end. A
+skipped row writes ``bg_default`` to all segments, and a cancelled row writes
+nothing.
+
+Run extraction
+==============
+
+A run is a maximal sequence of marked columns of one row, from ``first`` to
+``last``, with length ``n = last - first + 1``. It is reported when
+``n >= max(run_min, 1)`` and either ``run_max`` = 0 or ``n <= run_max``.
+Its peak is the largest ``D`` over its columns (at most 8,160). The records of
+a row leave in ascending ``first``, and rows in ascending ``i``.
+
+.. list-table:: Point record
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Value
+   * - [63:62]
+     - kind
+     - 2'b01
+   * - [61:54]
+     - frame
+     - frame number
+   * - [53:45]
+     - row
+     - output row ``i``
+   * - [44:36]
+     - first
+     - first column of the run
+   * - [35:27]
+     - last
+     - last column of the run
+   * - [26:16]
+     - reserved
+     - 0
+   * - [15:0]
+     - peak
+     - peak ``D``, unsigned
+
+Status trailer
+==============
+
+One trailer is sent for each frame except the last one before reset, at the
+next ``pix_sof``. Counts saturate at the largest value of their field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Value
+   * - [63:62]
+     - kind
+     - 2'b10
+   * - [61:54]
+     - frame
+     - frame number of the ended frame
+   * - [53:48]
+     - merged
+     - later frames merged into this trailer
+   * - [47:38]
+     - skipped
+     - skipped rows, cancelled rows included
+   * - [37:26]
+     - dropped
+     - records not written to the FIFO for lack of room or behind a waiting
+       trailer
+   * - [25:20]
+     - stream_errors
+     - long lines, short lines, early ``pix_sof``
+   * - [19:14]
+     - rejected
+     - rejected packets
+   * - [13:8]
+     - overruns
+     - late rows and rows cancelled by line ``y`` + 4
+   * - [7:2]
+     - reserved
+     - 0
+   * - [1]
+     - bg_default
+     - the frame was enabled and its sampled ``bg_valid`` was 0
+   * - [0]
+     - disabled
+     - the frame was not enabled
+
+Every event is counted in the frame during which it happens, from the beat
+after the frame's ``pix_sof`` up to and including the next ``pix_sof``, so the
+early-``pix_sof`` error, a packet cut by ``pix_sof`` and the rows cancelled at
+``pix_sof`` count in the frame that ends there. Records discarded with a
+cancelled row are not counted as dropped.
+
+Output FIFO and back-pressure
+=============================
+
+The FIFO holds 256 entries in two RM_IHPSG13_2P_256x32 banks (low and high
+32 bits of a record), written on port A and read on port B. ``free`` is the
+number of unoccupied entries. Behind it a two-entry output stage drives the
+point port.
+
+* A record is written when ``free`` >= 2. Otherwise it is dropped and counted
+  for its own frame.
+* A trailer is written when ``free`` >= 1. Otherwise it waits in the trailer
+  register.
+* While a trailer waits, every record is dropped and counted for its own
+  frame, and the waiting trailer is written as soon as ``free`` >= 1.
+* A trailer that finds another waiting merges into it: counts are added
+  (saturating), ``merged`` becomes the waiting value plus one plus the new
+  trailer's own ``merged``, the flags are ORed, and the frame number stays
+  the waiting one's.
+
+So the records that the port delivers are, frame by frame, an in-order
+subsequence of the records that the model produces, and for every frame the
+delivered and dropped records add up to the model's count (counting a
+cancelled row's records up to the cut). A trailer always follows the last
+delivered record of its frame and precedes the first of the next.
+
+The point port transfers a record at a rising edge with ``pt_valid`` and
+``pt_ready`` both high. ``pt_valid`` and ``pt_data`` come from flops, and
+once ``pt_valid`` is high it stays high with ``pt_data`` unchanged until the
+transfer, except for reset. ``pt_ready`` acts on the output stage's load
+enables in the same cycle without a register, so the port can move one record
+every cycle. An entry is never read in the cycle in which it is written.
+
+Reset
+=====
+
+The block has one clock domain, so ``rst_n`` resets all of it. ``rst_n`` is
+active low, and two copies are made by ``lmd_reset_sync``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Copy
+     - Assertion, release
+     - Logic
+   * - ``rst_sync_n``
+     - asynchronous, after two rising edges
+     - everything except ``lmd_out_fifo``
+   * - ``srst_n``
+     - at the second rising edge, after two rising edges
+     - ``lmd_out_fifo`` (both FIFO sides, trailer register, output stage),
+       used as a synchronous reset
+
+With ``test_mode`` high both copies follow ``rst_n`` directly. ``rst_n`` must
+stay low for at least four rising edges, so that both copies assert.
+
+Release. Let ``E1`` be the first rising edge at which ``rst_n`` is sampled
+high. Both copies rise after ``E2``. Beats sampled at ``E2`` and before are
+ignored. The beat at ``E3`` is the first accepted, and the receiver then
+discards beats until ``pix_sof``, so a ``pix_sof`` at ``E3`` starts frame 0.
+``pt_valid`` is 0 from ``E3`` until the first record or trailer reaches the
+output stage, and ``pt_ready`` may take any value.
+
+Assertion. ``rst_sync_n`` clears every unit except the output FIFO as soon as
+``rst_n`` falls. The output FIFO keeps running until ``srst_n`` asserts after
+the second rising edge that samples ``rst_n`` low, and clears at the third.
+An offered record is therefore either transferred whole at one of those
+edges or withdrawn at an edge, and the port changes only at rising edges. A
+write into the FIFO torn by the asynchronous clear of the extraction unit can
+never be offered: an entry reaches the output stage no sooner than two edges
+after its write, by which time ``srst_n`` has cleared the FIFO.
+
+Reset clears the flags (``camera_valid``, ``table_complete``, ``bg_valid``),
+the configuration sets, the frame number and all counts. It does not clear
+the row table, the line buffer or the background macros. Every record and
+trailer not yet transferred is lost.
+
+Clocking, modes and test
+========================
+
+There is one clock, ``clk`` (SDC clock ``core_clk``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - Mode
+     - Period
+     - ``scan_en``, ``test_mode``
+     - Use
+   * - ``func``
+     - 7.407 ns (135 MHz)
+     - 0, 0
+     - normal operation
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - 1, 1
+     - scan shift, ``rst_n`` held high
+
+Every flop is a scan flop (sg13g2_sdfrbp_1), in eight chains of about 750
+flops from ``scan_in[n]`` to ``scan_out[n]``. The flops are swapped in after
+the floorplan and stitched by location after a first global placement. In RTL
+``scan_out`` is tied to 0.
+
+Clock gates are ``lmd_clock_gate`` cells (sg13g2_slgcp_1) with ``SCE`` on
+``scan_en``, one for each lane, one for the ridge filter, one for row setup
+and one for the pending configuration. Each gate is placed beside its
+registers, and the tree builder balances the gated branches against the free
+ones.
+
+Timing budgets
+==============
+
+The budgets below are for ``func`` at the slow corner (1.08 V, 125 C) with
+0.2 ns setup uncertainty and 5% derate on data paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Derivation
+     - Left for wire and skew
+   * - Line-buffer read
+     - 7.407 - 0.2 - 5.55 x 1.05 - 0.25 (capture setup)
+     - 1.13 ns
+   * - Pixel inputs to first flop
+     - 7.407 - 3.0 - 0.2
+     - 4.2 ns, no logic
+   * - ``pt_valid``, ``pt_data`` from flops
+     - 7.407 - 4.81 - 0.2
+     - 2.4 ns for insertion delay and clock-to-output
+   * - ``pt_ready`` to output stage load
+     - 7.407 - 4.81 - 0.2 - 0.3 (setup)
+     - 2.1 ns for buffering and a mux select
+   * - Register to register
+     - 7.407 - 0.2 - 0.45 (clock to output) - 0.3 (setup) = 6.46, less 5%
+       = 6.13, less 0.18 (scan mux) and 0.6 (global-route pessimism) = 5.35
+     - logic capped at 4.5 ns at synthesis, leaving 0.85 ns
+
+The read path has no logic between ``B_DOUT`` (5.25 to 5.55 ns after
+``B_CLK``) and its capture register, which stands at the macro's pin edge.
+The tree may clock the banks up to 0.4 ns before the capture registers, since
+the macros' address and enable inputs need little setup, and never after
+them. Each captured window bit drives eight tap selections and a scan input,
+nine loads against a fanout limit of eight, so these nets are buffered or the
+chain is taken from ``Q_N``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle whose core is at 52% utilization: standard
+cells with scan flops and tie cells plus the macros, over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - RM_IHPSG13_2P_256x32 (line buffer, FIFO)
+     - 10
+     - 702.83 x 136.97
+     - 962,666
+   * - RM_IHPSG13_1P_256x32 (row table)
+     - 2
+     - 416.64 x 118.78
+     - 98,977
+   * - RM_IHPSG13_1P_256x64 (background)
+     - 2
+     - 784.48 x 118.78
+     - 186,361
+   * - Total
+     - 14
+     -
+     - 1,248,004
+
+With the estimated 0.72 mm2 of standard cells, the core needs
+(0.72 + 1.248) / 0.52 = 3.785 mm2. A die of 2,406 x 1,604 um (3:2) with a
+10 um margin gives a core of 2,386 x 1,584 um (419 rows of 3.78 um) and 52.1%
+utilization. The free core area is 2.53 mm2, so the cells average 28% of the
+space between the macros. These figures rest on the plan's area estimate and
+are replaced by the same derivation from the first synthesized netlist.
+
+Placement
+---------
+
+* The line buffer fills the south-west, in two columns of four banks (even
+  rows west, odd rows east), each column as two facing pairs. In a pair the
+  lower bank is mirrored (MX, pins up) and the upper one is unmirrored (R0,
+  pins down), with a channel of 80 to 100 um between them that holds only the
+  pair's capture registers, tie cells and write fan-out. The pairs are 40 um
+  apart, so the stack is 2 x (2 x 136.97 + 90) + 40 = 768 um tall and
+  1,406 um wide plus halos. The channels carry the captured words east.
+* The lanes and the ridge filter are east of the line buffer, one register
+  stage from the channels.
+* The row table is on the north edge at the west, its two macros side by
+  side with pins down (833 x 119 um), with configuration and row setup below.
+  Threshold and extraction fill the band between the line buffer and the
+  north edge.
+* The background macros are a facing pair in the north-east corner, with the
+  background update in their channel.
+* The output FIFO macros are a facing pair in the south-east corner. The
+  output stage is in their channel, and the point port pins are on the east
+  edge at its height.
+* Pixel pins are on the west edge at the line-buffer channels. Clock, reset,
+  ``scan_en``, ``test_mode`` and the scan pins are on the south edge.
+
+The lanes and the ridge filter are about 19,900 of the 31,800 cells, or about
+0.45 mm2 of the estimated 0.72 mm2. East of the line buffer, between the
+output FIFO pair (354 um tall) and the background pair (298 um tall), about
+950 x 890 um remain, so that region starts near 53%. The band above the line
+buffer holds about 8,000 cells in about 0.9 mm2 and starts near 20%.
+
+Macros are placed by a script that finds them by cell name, in R0 or MX only,
+with halos. No region starts above 60% utilization, and global routing must
+show no overflow. The CI floorplan check reports utilization by region.
+
+Routing and power
+-----------------
+
+The macros block Metal1 to Metal4, so signals cross them on Metal5 and
+TopMetal1 only. Signal routing stops at TopMetal1, and TopMetal2 is left to
+the chip. The power grid has Metal1 rails, Metal5 stripes that cross every
+macro's Metal4 supply pins, and TopMetal1 straps that are the block's supply
+pins. Static IR drop stays within 3% per rail.
+
+Checking against the model
+==========================
+
+The reference model follows this document and is used as the testbench's
+scoreboard. These rules let it check a design whose schedule is not
+cycle-exact:
+
+* Records and trailers are compared in order, one transfer at a time, with
+  drops and cancelled rows handled as in `Output FIFO and back-pressure`_.
+* A row whose schedule bounds straddle the start of its line ``y`` + 3 may be
+  late or not, and a row whose bounds straddle a ``pix_sof`` may be cancelled
+  or abandoned. Directed tests keep such events at least 64 cycles away from
+  the bounds.
+* Rows that read line-buffer words never written since reset are not
+  compared.
+* Every trailer count except ``dropped`` is compared exactly, after summing
+  merged frames. ``dropped`` must equal the model's record count for the
+  frames of the trailer less the records delivered for them.
