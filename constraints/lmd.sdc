@@ -9,6 +9,23 @@ if {[info exists ::SIGNOFF_MODE]} {
     set lmd_mode $::SIGNOFF_MODE
 }
 
+# Revision B keeps the clock and budgets, with a larger hold margin and
+# faster edges for the aging guard band
+set lmd_revision A
+if {[info exists ::env(LMD_REVISION)]} {
+    set lmd_revision $::env(LMD_REVISION)
+}
+if {[info exists ::LMD_REVISION]} {
+    set lmd_revision $::LMD_REVISION
+}
+if {$lmd_revision eq "B"} {
+    set lmd_hold_margin 0.06
+    set lmd_max_slew 0.8
+} else {
+    set lmd_hold_margin 0.04
+    set lmd_max_slew 1.2
+}
+
 # Core clock
 if {$lmd_mode eq "shift"} {
     set lmd_period 40.0
@@ -17,7 +34,7 @@ if {$lmd_mode eq "shift"} {
 }
 create_clock -name core_clk -period $lmd_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks core_clk]
-set_clock_uncertainty -hold 0.04 [get_clocks core_clk]
+set_clock_uncertainty -hold $lmd_hold_margin [get_clocks core_clk]
 
 # Hold the test controls per mode. The layout's own mode leaves them free so
 # that shift paths are repaired for hold along with the functional ones.
@@ -36,7 +53,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lmd_inputs
 set_load 0.010 [all_outputs]
 
 # Slew and fanout limits
-set_max_transition 1.2 [current_design]
+set_max_transition $lmd_max_slew [current_design]
 set_max_fanout 8 [current_design]
 
 # On-chip variation

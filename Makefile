@@ -1,0 +1,86 @@
+# Lane-marking detector build
+
+TOP      := lmd
+BUILD    := build
+THREADS  ?= 8
+SDC      := constraints/lmd.sdc
+FLOW_OUT := $(BUILD)/flow
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export FLOW_DIR   := $(CURDIR)/flow
+export BUILD_DIR  := $(CURDIR)/$(FLOW_OUT)
+export SDC_FILE   := $(CURDIR)/$(SDC)
+export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
+export HOOK_DIR   := $(CURDIR)/tools/hooks
+
+.PHONY: all synth floorplan pdn place cts groute droute finish gds views picture \
+        signoff signoff-b eco-b early ci-flow floorplan-check clean FORCE
+
+all: gds
+
+# Tool commands, the synthesis rule and the tool-specific checks
+include tools/tools.mk
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stage's .sum holds the hash of its inputs and is touched only when
+# that hash changes.
+define stage
+$(FLOW_OUT)/$(1).sum: $(2) FORCE
+	@mkdir -p $(FLOW_OUT)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
+	@echo "stage $(1): running flow/$(3)"
+	$(call PNR_RUN,$(FLOW_OUT)/$(1).log,flow/$(3))
+endef
+
+FLOW_COMMON := flow/common.tcl $(SDC)
+
+$(eval $(call stage,2_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
+$(eval $(call stage,3_pdn,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
+$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
+$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
+$(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
+$(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
+$(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_droute.odb,finish.tcl))
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+place: $(FLOW_OUT)/4_place.odb
+cts: $(FLOW_OUT)/5_cts.odb
+groute: $(FLOW_OUT)/6_groute.odb
+droute: $(FLOW_OUT)/7_droute.odb
+finish: $(FLOW_OUT)/8_final.odb
+
+# GDS merged from the routed DEF with the kit's cell layouts
+gds: $(FLOW_OUT)/8_final.gds
+$(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/8_final.odb flow/gds.py
+	python3 flow/gds.py $(FLOW_OUT)/8_final.def $@
+
+# Layout picture of the latest stage
+PICTURE_STAGE ?= 8_final
+picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(CURDIR)/$(FLOW_OUT)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/doc/layout.png \
+	PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+
+# Floorplan and scan targets held by the placed design
+floorplan-check: $(FLOW_OUT)/4_place.odb
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/4_place.def
+
+# Constraints and taps before routing
+early: $(FLOW_OUT)/4_place.odb
+	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def
+
+# What CI runs of the flow: through global placement
+ci-flow: place floorplan-check early eqcheck
+
+# Every level, from a clean checkout to GDS, then the sign-off command
+signoff: gds
+	signoff run signoff/lmd.toml
+
+clean:
+	rm -rf $(BUILD)/synth $(FLOW_OUT)
+
+FORCE:

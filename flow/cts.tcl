@@ -1,0 +1,38 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/common.tcl
+lmd_open 4_place
+lmd_hook cts_start
+set_dont_use $lmd_dont_use
+
+# Build one tree over registers, clock gates and the SRAM clock pins.
+# Clusters of eight keep the leaves within the kit's fanout limit.
+clock_tree_synthesis \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -max_skew 0.15
+set_propagated_clock [all_clocks]
+
+# Take the port budgets from the built tree
+set ::clock_tree_built 1
+lmd_read_sdc
+set_propagated_clock [all_clocks]
+
+# Repair setup and hold against the tree, with hold aimed a little past the
+# first revision's margin
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.02
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+lmd_hook cts_end
+lmd_save 5_cts

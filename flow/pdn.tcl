@@ -1,0 +1,32 @@
+# Power grid
+
+source $::env(FLOW_DIR)/common.tcl
+lmd_open 2_floorplan
+lmd_hook pdn_start
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: Metal1 rails under TopMetal1 straps, which are the
+# block's supply pins. TopMetal2 is left to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Cross each SRAM's Metal4 supply pins with Metal5 stripes, tied to the
+# TopMetal1 straps above
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} -halo 4.0 -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+lmd_hook pdn_end
+lmd_save 3_pdn

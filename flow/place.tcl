@@ -1,0 +1,50 @@
+# Placement
+
+source $::env(FLOW_DIR)/common.tcl
+lmd_open 3_pdn
+lmd_hook place_start
+set_dont_use $lmd_dont_use
+
+# Fix the capture registers at the read pins and the macros' tie cells
+# beside them
+source $::env(FLOW_DIR)/capture_place.tcl
+source $::env(FLOW_DIR)/macro_ties.tcl
+
+# Place once, without timing, to find where the flops and the loads of
+# the high-fanout nets sit
+global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Stitch the chains by location, build the trees of the high-fanout nets,
+# and place again from there with timing
+source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/fanout_tree.tcl
+global_placement -incremental -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+
+# Give each remaining constant input its own tie cell beside its pin. The
+# macros' ties are under dont_touch and keep their eight loads.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Legal placement
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Repair setup before the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+lmd_hook place_end
+lmd_save 4_place
