@@ -24,22 +24,61 @@
     "rtl/lmd.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.407, "target_ns": 7.407}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "lmd_tb",
-    "files": ["model/lmd_model_pkg.sv", "tb/lmd_tb_pkg.sv", "tb/lmd_tb.sv"],
+    "files": [
+      "model/lmd_model_pkg.sv",
+      "tb/lmd_tb_pkg.sv",
+      "tb/lmd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=stream_errors",
+      "+test=limits",
+      "+test=near_rows",
+      "+test=row_edges",
+      "+test=frame_cancel"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lmd_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/lmd.sdc"]},
-  "goal": {"figure": "bench_row_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lmd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_row_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
