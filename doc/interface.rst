@@ -285,7 +285,10 @@ in the same cycle or in an order that matters, and gives the outcome.
        trailer, so a write never lands on an entry that is still unread.
    * - Two records, or a record and the FIFO's last entry
      - One word is written per cycle. A record needs two free entries, so
-       the last free entry is kept for a trailer.
+       the last free entry is kept for a trailer. Two records that one group
+       of four columns ends reach the extraction queue of two entries in the
+       same cycle, and the later one is dropped and counted when only one
+       entry is free (specification, section Record queue).
    * - Trailer against records in a full FIFO
      - The trailer is written if one entry is free. Otherwise it waits in the
        trailer register, and in every cycle in which it waits, including the

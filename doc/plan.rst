@@ -678,6 +678,38 @@ a row leave in ascending ``first``, and rows in ascending ``i``.
      - peak
      - peak ``D``, unsigned
 
+Record queue
+------------
+
+Extraction handles a row one group of four columns at a time and passes at
+most one record a cycle towards the FIFO, through a queue of two entries. A
+group can end two reported runs, so the queue can overflow. In every cycle:
+
+1. The entry at the head of the queue leaves, whether the FIFO takes its
+   record or the record is dropped there (see `Output FIFO and
+   back-pressure`_).
+2. The reported runs that end in the group handled in that cycle enter in
+   ascending order. The end of the row travels with the last of them, or
+   takes an entry of its own when the row's last group ends no reported run.
+3. A record that finds both entries taken is dropped and counted as dropped,
+   in the same way as a record that the FIFO refuses.
+
+A cancel empties the queue. The groups of a shared-mode row are handled in
+consecutive cycles. In pair and single mode they are handled every second or
+fourth cycle, except that the last group of a row follows the one before it
+in the next cycle. A shared-mode row that goes exactly at ``F`` (see
+`Schedule bounds`_) after another shared-mode row has its first group handled
+in the cycle after that row's last group. Between other rows the gap is not
+specified, so a checker must allow both a held entry and an empty queue at
+the start of a shared-mode row.
+
+One entry is still held at the start of a cycle when the cycle before put two
+entries into an empty queue or one entry behind a held one. The queue
+therefore drops only the later record of a group that ends two runs while an
+entry is held, and it never drops in pair or single mode. Such groups are
+rare on a road picture, but with ``t_c`` and ``t_b`` at 0 on a noisy picture
+about one row in ten loses a record even with ``pt_ready`` held high.
+
 Status trailer
 ==============
 
@@ -705,8 +737,8 @@ next ``pix_sof``. Counts saturate at the largest value of their field.
      - skipped rows, cancelled rows included
    * - [37:26]
      - dropped
-     - records not written to the FIFO for lack of room or behind a waiting
-       trailer
+     - records not written to the FIFO for lack of room, behind a waiting
+       trailer, or for a full extraction queue
    * - [25:20]
      - stream_errors
      - long lines, short lines, early ``pix_sof``

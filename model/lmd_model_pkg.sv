@@ -246,9 +246,13 @@ package lmd_model_pkg;
         bit known;
     endclass
 
-    // Record list of one row under one background candidate
+    // Record list of one row under one background candidate. The sent lists
+    // leave out the extraction queue's drops, from a start with the queue empty
+    // (0) or with one entry still held (1).
     class record_list;
         bit [63:0] words[$];
+        bit [63:0] sent[2][$];
+        bit        held_after[2];
     endclass
 
     // Expected output of one row
@@ -258,6 +262,7 @@ package lmd_model_pkg;
         int mode;
         int outcomes;
         bit unchecked;
+        bit queue_start[2];
         record_list alternatives[$];
 
         function bit may_be_full();
@@ -294,6 +299,30 @@ package lmd_model_pkg;
                         result = alternatives[a].words.size();
             return result;
         endfunction
+
+        // Most records that the extraction queue can drop in this row
+        function int queue_drops_max();
+            int result;
+            if (unchecked)
+                return (mode == MODE_SHARED) ? COLUMNS / 4 : 0;
+            result = 0;
+            foreach (alternatives[a])
+                for (int start = 0; start < 2; start++)
+                    if (queue_start[start] && alternatives[a].words.size() - alternatives[a].sent[start].size() > result)
+                        result = alternatives[a].words.size() - alternatives[a].sent[start].size();
+            return result;
+        endfunction
+
+        // Whether the queue may hold the given number of entries after the row's last group
+        function bit may_hold_after(bit held);
+            if (unchecked || alternatives.size() == 0)
+                return 1;
+            foreach (alternatives[a])
+                for (int start = 0; start < 2; start++)
+                    if (queue_start[start] && alternatives[a].held_after[start] == held)
+                        return 1;
+            return 0;
+        endfunction
     endclass
 
     // Expected output of one frame
@@ -325,6 +354,15 @@ package lmd_model_pkg;
             foreach (rows[i])
                 if (rows[i] != null)
                     total += rows[i].max_records();
+            return total;
+        endfunction
+
+        function int queue_drops_max();
+            int total;
+            total = 0;
+            foreach (rows[i])
+                if (rows[i] != null && (rows[i].outcomes & (OUT_PROCESS | OUT_CANCEL | OUT_CUT)))
+                    total += rows[i].queue_drops_max();
             return total;
         endfunction
     endclass
@@ -485,6 +523,46 @@ package lmd_model_pkg;
             end
         end
         return result;
+    endfunction
+
+    // Extraction queue of two entries, one record leaving each cycle. Groups are
+    // handled in consecutive cycles in shared mode and every second or fourth
+    // cycle otherwise, the row's last group one cycle after the one before it.
+    function automatic void pass_queue(record_list list, int mode);
+        int ends[COLUMNS / 4];
+        int spacing;
+        int entries;
+        int held;
+        int index;
+        int group;
+
+        foreach (ends[g])
+            ends[g] = 0;
+        foreach (list.words[k])
+            ends[int'(list.words[k][35:27]) >> 2]++;
+        spacing = (mode == MODE_SHARED) ? 1 : (mode == MODE_PAIR) ? 2 : 4;
+
+        for (int start = 0; start < 2; start++) begin
+            list.sent[start].delete();
+            held = start;
+            index = 0;
+            for (group = 0; group < COLUMNS / 4; group++) begin
+                if (group > 0 && group < COLUMNS / 4 - 1 && spacing > 1)
+                    held = 0;
+                entries = ends[group];
+                if (group == COLUMNS / 4 - 1 && entries == 0)
+                    entries = 1;
+
+                // Drop a record that finds both entries taken
+                for (int k = 0; k < ends[group]; k++) begin
+                    if (held + k < 2)
+                        list.sent[start].push_back(list.words[index]);
+                    index++;
+                end
+                held = (held + entries >= 2) ? 1 : 0;
+            end
+            list.held_after[start] = held;
+        end
     endfunction
 
     // Whole-block model, fed with every accepted beat
@@ -853,6 +931,12 @@ package lmd_model_pkg;
             bit        new_bg_known;
             bit        all_written_possible;
             bit        all_written_certain;
+            int        last_went;
+            bit        last_went_sure;
+            int        follows[ROWS];
+            int        follows_row[ROWS];
+            bit        start_empty;
+            bit        start_held;
 
             result = new();
             result.number = frame.number;
@@ -877,10 +961,14 @@ package lmd_model_pkg;
             last_processed = -1;
             last_go_max = 0;
             last_end_max = 0;
+            last_went = -1;
+            last_went_sure = 0;
 
             for (int i = 0; i < ROWS; i++) begin
                 setups[i] = '{default: 0};
                 outcomes[i] = 0;
+                follows[i] = 0;
+                follows_row[i] = -1;
                 if (abandon_rest) begin
                     outcomes[i] = OUT_ABANDON;
                     continue;
@@ -927,6 +1015,18 @@ package lmd_model_pkg;
 
                         // Goes, then may be cut by line y + 4 or by pix_sof
                         if (!late_certain) begin
+                            // Groups follow the previous row's without a gap only if it goes at F
+                            if (last_went >= 0 && setups[i].mode == MODE_SHARED
+                                && ready + GO_AFTER_LINE_MIN <= free_max) begin
+                                follows[i] = last_went_sure ? 1 : 3;
+                                follows_row[i] = last_went;
+                                if (last_went_sure && skips == 0 && !late_possible && last_went == i - 1
+                                    && setups[i - 1].mode == MODE_SHARED && ready + GO_AFTER_LINE_MAX <= free_min)
+                                    follows[i] = 2;
+                            end
+                            last_went = i;
+                            last_went_sure = !late_possible;
+
                             if (cut < go_max)
                                 outcomes[i] |= OUT_ABANDON;
                             if (cut >= go_min) begin
@@ -1022,6 +1122,19 @@ package lmd_model_pkg;
                         row.unchecked = 1;
                     new_bg = background_word(pixels);
                     new_bg_known = pixels.known;
+
+                    // Queue state at the first group, from the row fetched just before
+                    start_empty = 1;
+                    start_held = 0;
+                    if (follows[i] == 3) begin
+                        start_held = 1;
+                    end else if (follows[i] != 0 && (outcomes[follows_row[i]] & OUT_PROCESS)) begin
+                        start_held = result.rows[follows_row[i]].may_hold_after(1);
+                        if (follows[i] == 2 && outcomes[follows_row[i]] == OUT_PROCESS)
+                            start_empty = result.rows[follows_row[i]].may_hold_after(0);
+                    end
+                    row.queue_start[0] = start_empty;
+                    row.queue_start[1] = start_held;
                     if (!frame.bg_valid) begin
                         row.alternatives.push_back(extract(pixels, setups[i].width, default_word(frame.camera.bg_default),
                                                            frame.threshold, frame.number, i));
@@ -1032,6 +1145,8 @@ package lmd_model_pkg;
                             row.alternatives.push_back(extract(pixels, setups[i].width, bg_words[i][k],
                                                                frame.threshold, frame.number, i));
                     end
+                    foreach (row.alternatives[a])
+                        pass_queue(row.alternatives[a], setups[i].mode);
                 end
 
                 // Background word left for the next frame

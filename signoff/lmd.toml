@@ -15,6 +15,34 @@ sdc = ["constraints/lmd.sdc"]
 name = "shift"
 sdc = ["constraints/lmd.sdc"]
 
+# Budgets that the constraints also give in the other mode: the scan ports
+# in func, where they take 40% of the period, and the functional ports in
+# shift, with their func budgets
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["pix_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["pt_ready"]
+modes = ["shift"]
+input_ns = [0.0, 4.81]
+
+[[timing.port]]
+name = ["pt_valid", "pt_data*"]
+modes = ["shift"]
+output_ns = [0.0, 4.81]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -41,6 +69,11 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "reset is held inactive while shifting, and the tester drives it directly in test mode"
+
+[[coverage.exclude]]
+module = "lmd_row_setup"
+text = ["end else if (age == AGE_DECIDE) begin", "end else if ((state == ST_HOLD) && (age == AGE_LAST_HOLD)) begin"]
+reason = "setup starts when fetch_left is 28 or less, and fetch_left only counts down or is cleared, so the fetch engine is always ready at the decision 26 cycles later and the hold state is never entered"
 
 [power]
 workload = "test=workload"

@@ -794,11 +794,17 @@ module lmd_tb;
         for (int i = 0; i <= 100; i++)
             push_beat(1'b0, i == 100, words[i]);
 
-        progress("frame 5 is disabled; tables sent out of order leave it incomplete");
+        progress("frame 5 is disabled; tables sent out of order or cut in mid-payload leave it incomplete");
         push_quick_frame(road, 5, camera.frame_lines);
         wait_rows_done();
         push_words(table_packet(table_a, 256, 256));
         push_words(table_packet(table_a, 0, 256));
+
+        // Cut the upper half at its tenth payload beat, which restarts the coverage, then send it whole
+        words = table_packet(table_a, 256, 256);
+        for (int i = 0; i <= 10; i++)
+            push_beat(1'b0, i == 10, words[i]);
+        push_words(table_packet(table_a, 256, 256));
 
         progress("frame 6 is disabled, then a complete table and a lost pix_sof");
         push_quick_frame(road, 6, camera.frame_lines);
@@ -838,14 +844,19 @@ module lmd_tb;
         wait_rows_done();
 
         // Two-line frames, disabled, until the frame number wraps
-        progress("258 frames of two single-beat lines, so that the frame number wraps");
+        progress("258 frames of two short lines, so that the frame number wraps, one ending in a long line");
         camera_bad = camera;
         camera_bad.frame_lines = 2;
         push_words(camera_packet(camera_bad));
         for (int frame = 0; frame < 257; frame++) begin
             push_idle(6);
             push_beat(1'b1, 1'b1, 32'(frame));
-            push_beat(1'b0, 1'b1, 32'(frame));
+
+            // Leave one last line long, so that the next pix_sof falls in its discarded tail
+            if (frame == 100)
+                push_line(road, 11, 1, 0, LINE_WORDS + 1, -1, 0);
+            else
+                push_beat(1'b0, 1'b1, 32'(frame));
         end
         wait_stream();
         expect_true(model.frame_number > 256, "frame numbers past 255");
@@ -876,10 +887,12 @@ module lmd_tb;
         scene       road_wide;
         scene       noisy;
         threshold_t dense;
+        threshold_t sparse;
         camera_t    camera_short;
         bit [31:0]  tiny[ROWS];
         real        s;
         int         row;
+        int         limited;
 
         camera = short_camera(32);
         board.expect_no_drops = 1;
@@ -890,7 +903,9 @@ module lmd_tb;
         road.paint(6.0, 3.0, 0.0);
         road.paint(505.0, 3.0, 0.0);
 
-        // Rows above the frame, widths 1 to 17, a backward step, rows below the frame
+        // Rows above the frame, widths 1 to 17, a backward step, rows below the frame.
+        // The row after the backward one lies between it and the last valid row, so
+        // it is skipped only when compared with the valid row.
         row = 0;
         for (int i = 0; i < 24; i++)
             entries[row++] = table_entry(depth_for_row(camera, -3.0 + 0.1 * i), 8);
@@ -900,8 +915,8 @@ module lmd_tb;
             s += 0.125;
             if (i == 60)
                 s -= 2.0;
-            if (i == 61)
-                s += 2.0;
+            if (i == 61 || i == 62)
+                s += 1.0;
         end
         entries[row++] = table_entry(0, 8);
         entries[row++] = table_entry(depth_for_row(camera, s), 0);
@@ -911,7 +926,7 @@ module lmd_tb;
             s += 0.08;
         end
 
-        progress("rows above and below the frame, widths 1 to 17, a backward step");
+        progress("rows above and below the frame, widths 1 to 17, a backward step and a partial return");
         bootstrap(camera, threshold, entries);
         push_paced_frame(road, 1, camera, entries, 24);
 
@@ -985,6 +1000,16 @@ module lmd_tb;
         push_words(threshold_packet(dense));
         push_paced_frame(noisy, 6, camera, entries, 24);
 
+        // Offset and run limits that the noisy picture reaches, with t_b above 31
+        sparse = dense;
+        sparse.t_b = 44;
+        sparse.run_min = 3;
+        sparse.run_max = 6;
+        wait_rows_done();
+        progress("frame 7 with t_b at 44 and runs of 3 to 6 columns on the noisy picture");
+        push_words(threshold_packet(sparse));
+        push_paced_frame(noisy, 7, camera, entries, 24);
+
         // Shortest frame, centre column at the last source column, extreme depths
         camera_short = camera;
         camera_short.frame_lines = 2;
@@ -996,14 +1021,19 @@ module lmd_tb;
         tiny[102] = table_entry(32768, 8);
         tiny[103] = table_entry(256, 8);
         wait_rows_done();
-        progress("frame 7 of two lines with the centre column at 1,919");
+        progress("frame 8 of two lines with the centre column at 1,919");
         push_words(camera_packet(camera_short));
         push_words(threshold_packet(threshold));
         send_table(tiny);
-        push_paced_frame(noisy, 7, camera_short, tiny, 24);
+        push_paced_frame(noisy, 8, camera_short, tiny, 24);
 
         close_frames();
-        expect_true(records_of(7, 0) > 0, "records in the two-line frame");
+        limited = 0;
+        for (int i = 0; i < ROWS; i++)
+            limited += records_of(7, i);
+        progress($sformatf("%0d records under the offset and run limits", limited));
+        expect_true(limited > 0, "records under the offset and run limits");
+        expect_true(records_of(8, 0) > 0, "records in the two-line frame");
     endtask
 
     // The review's camera (1,700 px at 1.3 m, horizon at row 400, 8 m wide, 28.5 m to 5 m)

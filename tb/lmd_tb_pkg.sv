@@ -361,6 +361,7 @@ package lmd_tb_pkg;
             int records_min, records_max;
             bit bg_default, disabled;
             int dropped;
+            int queue_limit;
             int seen;
             trailer_t expected;
 
@@ -421,9 +422,16 @@ package lmd_tb_pkg;
                     fail($sformatf("%s differs from the model's %s", record_text(trailer),
                                    record_text(make_trailer(expected))));
             end
-            if (expect_no_drops && (dropped != 0 || merged != 0))
-                fail($sformatf("%s: records dropped or trailers merged although pt_ready was held high, so the FIFO never lacked room",
+            // With pt_ready held high only the extraction queue may drop
+            queue_limit = 0;
+            foreach (group[j])
+                queue_limit += group[j].queue_drops_max();
+            if (expect_no_drops && merged != 0)
+                fail($sformatf("%s: trailers merged although pt_ready was held high, so the FIFO never lacked room",
                                record_text(trailer)));
+            if (expect_no_drops && dropped > saturate(queue_limit, 4095))
+                fail($sformatf("%s: %0d records dropped although pt_ready was held high, and the extraction queue can drop only %0d",
+                               record_text(trailer), dropped, queue_limit));
 
             if (verbose)
                 foreach (group[0].rows[i])
@@ -482,6 +490,7 @@ package lmd_tb_pkg;
             bit matched;
             int best;
             int mismatch;
+            bit [63:0] expected[$];
             row = expect_frame.rows[i];
             if (row == null) begin
                 if (seen.size() != 0)
@@ -495,20 +504,22 @@ package lmd_tb_pkg;
             end
             if (row.outcomes & (OUT_CANCEL | OUT_CUT))
                 rows_cancelled++;
-            if (seen.size() == 0) begin
+            // Without FIFO drops the row must be what the extraction queue lets through
+            matched = 0;
+            if (seen.size() == 0)
                 matched = drops || row.may_be_empty();
-                foreach (row.alternatives[a])
-                    if (row.alternatives[a].words.size() == 0)
+            foreach (row.alternatives[a]) begin
+                if (drops) begin
+                    matched |= subsequence(seen, row.alternatives[a].words);
+                    continue;
+                end
+                for (int start = 0; start < 2; start++) begin
+                    if (!row.queue_start[start])
+                        continue;
+                    expected = row.alternatives[a].sent[start];
+                    if (row.may_be_prefix() && prefix(seen, expected))
                         matched = 1;
-            end else begin
-                matched = 0;
-                foreach (row.alternatives[a]) begin
-                    if (drops)
-                        matched |= subsequence(seen, row.alternatives[a].words);
-                    else if (row.may_be_prefix() && prefix(seen, row.alternatives[a].words))
-                        matched = 1;
-                    else if (row.may_be_full() && seen.size() == row.alternatives[a].words.size()
-                             && prefix(seen, row.alternatives[a].words))
+                    else if (row.may_be_full() && seen.size() == expected.size() && prefix(seen, expected))
                         matched = 1;
                 end
             end
@@ -516,22 +527,24 @@ package lmd_tb_pkg;
                 return;
 
             // Report the first difference against the closest alternative
-            best = 0;
-            foreach (row.alternatives[a])
-                if (row.alternatives[a].words.size() == seen.size())
-                    best = a;
             if (row.alternatives.size() == 0) begin
                 fail($sformatf("frame %0d row %0d: the model gives no records (outcome %02h), seen %0d, first %s",
                                expect_frame.number, i, row.outcomes, seen.size(), record_text(seen[0])));
                 return;
             end
+            best = 0;
+            foreach (row.alternatives[a])
+                if (row.alternatives[a].words.size() == seen.size())
+                    best = a;
+            expected = row.alternatives[best].words;
+            if (!drops)
+                expected = row.alternatives[best].sent[row.queue_start[0] ? 0 : 1];
             mismatch = 0;
-            while (mismatch < seen.size() && mismatch < row.alternatives[best].words.size()
-                   && seen[mismatch] == row.alternatives[best].words[mismatch])
+            while (mismatch < seen.size() && mismatch < expected.size() && seen[mismatch] == expected[mismatch])
                 mismatch++;
             fail($sformatf("frame %0d row %0d: %0d records seen, %0d expected; at record %0d expected %s, seen %s",
-                           expect_frame.number, i, seen.size(), row.alternatives[best].words.size(), mismatch,
-                           (mismatch < row.alternatives[best].words.size()) ? record_text(row.alternatives[best].words[mismatch]) : "none",
+                           expect_frame.number, i, seen.size(), expected.size(), mismatch,
+                           (mismatch < expected.size()) ? record_text(expected[mismatch]) : "none",
                            (mismatch < seen.size()) ? record_text(seen[mismatch]) : "none"));
         endfunction
 
