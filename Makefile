@@ -13,7 +13,7 @@ export SDC_FILE   := $(CURDIR)/$(SDC)
 export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
-.PHONY: all synth floorplan pdn place cts groute droute finish gds views picture \
+.PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views picture \
         signoff signoff-b eco-b early ci-flow floorplan-check clean FORCE
 
 all: gds
@@ -43,7 +43,8 @@ $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl f
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-$(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_droute.odb,finish.tcl))
+$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
+$(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -52,6 +53,7 @@ place: $(FLOW_OUT)/4_place.odb
 cts: $(FLOW_OUT)/5_cts.odb
 groute: $(FLOW_OUT)/6_groute.odb
 droute: $(FLOW_OUT)/7_droute.odb
+post-route: $(FLOW_OUT)/7_post.odb
 finish: $(FLOW_OUT)/8_final.odb
 
 # GDS merged from the routed DEF with the kit's cell layouts
@@ -67,14 +69,22 @@ picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
 
 # Floorplan and scan targets held by the placed design
 floorplan-check: $(FLOW_OUT)/4_place.odb
-	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/4_place.def
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/2_floorplan.def floorplan
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/4_place.def placed
 
 # Constraints and taps before routing
 early: $(FLOW_OUT)/4_place.odb
-	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def
+	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def --out $(BUILD)/signoff/ci-early
 
-# What CI runs of the flow: through global placement
-ci-flow: place floorplan-check early eqcheck
+# What CI runs: the sign-off command's function checks, the flow through
+# global placement with its checks, and equivalence of the placed netlist
+CI_CHECKS ?= lock,design,bench,mutants
+ci:
+	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	$(MAKE) ci-flow
+
+ci-flow: place floorplan-check early
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_OUT)/4_place.v
 
 # Every level, from a clean checkout to GDS, then the sign-off command
 signoff: gds
@@ -84,3 +94,14 @@ clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
 
 FORCE:
+
+# Hand-off views: LEF, Liberty and SPEF for each corner (one session a
+# corner), netlist and the SDC of each mode
+VIEW_DIR := $(BUILD)/views
+views: $(VIEW_DIR)/lmd_fast.lib
+$(VIEW_DIR)/lmd_slow.lib: $(FLOW_OUT)/8_final.odb flow/views.tcl
+	VIEW_CORNER=slow VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(call PNR_RUN,$(FLOW_OUT)/views_slow.log,flow/views.tcl)
+$(VIEW_DIR)/lmd_typ.lib: $(VIEW_DIR)/lmd_slow.lib
+	VIEW_CORNER=typ VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(call PNR_RUN,$(FLOW_OUT)/views_typ.log,flow/views.tcl)
+$(VIEW_DIR)/lmd_fast.lib: $(VIEW_DIR)/lmd_typ.lib
+	VIEW_CORNER=fast VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(call PNR_RUN,$(FLOW_OUT)/views_fast.log,flow/views.tcl)

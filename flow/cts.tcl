@@ -15,17 +15,27 @@ clock_tree_synthesis \
     -max_skew 0.15
 set_propagated_clock [all_clocks]
 
+# Bring the tree's last buffers for the capture registers into their
+# channels
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+
 # Take the port budgets from the built tree
 set ::clock_tree_built 1
 lmd_read_sdc
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold against the tree, with hold aimed a little past the
-# first revision's margin
+# Repair setup and hold against the tree. Hold aims 50 ps past the margin,
+# because the SRAM inputs take up to 0.9 ns of hold at the slow corner and
+# the routed wires moved them by 0.2 ns in the first full run.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 # Final views
 
 source $::env(FLOW_DIR)/common.tcl
-lmd_open 7_droute
+lmd_open [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "7_post"}]
 set ::clock_tree_built 1
 lmd_read_sdc
 set_propagated_clock [all_clocks]

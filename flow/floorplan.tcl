@@ -84,18 +84,34 @@ proc lmd_place {name x y orient} {
 }
 
 set edge_gap 10.0
-set receive_column 100.0
+set receive_column 60.0
 set channel 100.0
 set pair_gap 40.0
-set column_gap 30.0
+set column_gap 20.0
+set stack_gap 20.0
 set lb_width 702.83
 set lb_height 136.97
 
+# Output FIFO: facing pair in the south-east corner
+set fifo_banks [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *out_fifo*]
+if {[llength $fifo_banks] != 2} {
+    error "floorplan: expected 2 FIFO banks, found [llength $fifo_banks]"
+}
+set fifo_x [expr {$core_x1 - $edge_gap - $lb_width}]
+lmd_place [lindex $fifo_banks 0] $fifo_x [expr {$core_y0 + $edge_gap}] MX
+lmd_place [lindex $fifo_banks 1] $fifo_x [expr {$core_y0 + $edge_gap + $lb_height + $channel}] R0
+set fifo_channel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
+set fifo_channel_y1 [expr {$fifo_channel_y0 + $channel}]
+set fifo_top [expr {$core_y0 + $edge_gap + 2 * $lb_height + $channel}]
+
 # Line buffer: even banks in the west column, odd banks east of it, each
 # column two facing pairs whose channels hold the capture registers. A
-# column of cells west of it receives the stream, so that writes enter the
-# channels from the west and read data leaves them to the east.
+# corridor west of it brings the writes into the channels from the west,
+# and read data leaves them to the east. The stack stands above the FIFO
+# pair's height, because at the same height the FIFO closed the east end
+# of the lower channel.
 set lb_x0 [expr {$core_x0 + $receive_column}]
+set lb_y0 [expr {$fifo_top + $stack_gap}]
 set line_banks [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *line_buffer*]
 if {[llength $line_banks] != 8} {
     error "floorplan: expected 8 line-buffer banks, found [llength $line_banks]"
@@ -105,7 +121,7 @@ foreach bank_name $line_banks bank [list 0 1 2 3 4 5 6 7] {
     set pair [expr {($bank % 4) / 2}]
     set upper [expr {$bank % 2}]
     set x [expr {$lb_x0 + $column * ($lb_width + $column_gap)}]
-    set y [expr {$core_y0 + $edge_gap + $pair * (2 * $lb_height + $channel + $pair_gap) + $upper * ($lb_height + $channel)}]
+    set y [expr {$lb_y0 + $pair * (2 * $lb_height + $channel + $pair_gap) + $upper * ($lb_height + $channel)}]
     lmd_place $bank_name $x $y [expr {$upper ? "R0" : "MX"}]
 }
 # Take the stack's edges from where the banks landed, since the placer
@@ -127,16 +143,6 @@ foreach pair {0 1} {
         [lindex [lmd_box [lindex $line_banks [expr {2 * $pair + 1}]]] 1]]
 }
 
-# Output FIFO: facing pair in the south-east corner
-set fifo_banks [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *out_fifo*]
-if {[llength $fifo_banks] != 2} {
-    error "floorplan: expected 2 FIFO banks, found [llength $fifo_banks]"
-}
-set fifo_x [expr {$core_x1 - $edge_gap - $lb_width}]
-lmd_place [lindex $fifo_banks 0] $fifo_x [expr {$core_y0 + $edge_gap}] MX
-lmd_place [lindex $fifo_banks 1] $fifo_x [expr {$core_y0 + $edge_gap + $lb_height + $channel}] R0
-set fifo_channel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
-set fifo_channel_y1 [expr {$fifo_channel_y0 + $channel}]
 
 # Row table: side by side on the north edge at the west, pins down
 set table_banks [lmd_macros RM_IHPSG13_1P_256x32_c2_bm_bist *]
@@ -177,15 +183,14 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep cells out of the gaps inside the line-buffer stack, between its
-# pairs, between its columns and under it. Cells there can reach the
-# channels only over the macros.
+# pairs and between its columns. Cells there can reach the channels only
+# over the macros.
 set stack_x1 [expr {$lb_east + $halo}]
 set stack_y1 [expr {$lb_north + $halo}]
 set pair_gap_y0 [lindex [lmd_box [lindex $line_banks 1]] 3]
 set pair_gap_y1 [lindex [lmd_box [lindex $line_banks 2]] 1]
 create_blockage -region [list [expr {$lb_x0 - $halo}] $pair_gap_y0 $stack_x1 $pair_gap_y1]
-create_blockage -region [list $column_gap_x0 $core_y0 $column_gap_x1 $stack_y1]
-create_blockage -region [list [expr {$lb_x0 - $halo}] $core_y0 $stack_x1 [expr {$core_y0 + $edge_gap}]]
+create_blockage -region [list $column_gap_x0 [expr {$lb_y0 - $halo}] $column_gap_x1 $stack_y1]
 
 # Fence the line-buffer channels for their fixed cells alone: the capture
 # registers and the macros' tie cells, which the placement stage puts at
@@ -202,17 +207,24 @@ foreach pair {0 1} {
     odb::dbGroup_create $region line_buffer_channel_$pair
 }
 
+# Keep the column west of the line buffer free of cells, as a corridor
+# for the pixel inputs and the write nets on their way into the channels.
+# A trial that fenced the stream receiver there crowded the corridor with
+# its nets to the configuration above the stack.
+create_blockage -region [list $core_x0 [expr {$lb_y0 - $halo}] [expr {$lb_x0 - $halo}] [expr {$lb_north + $halo}]]
+
 # Pixel stream on the west edge beside the receive column, between the
 # channels' heights
-set pixel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
+set pixel_y0 [expr {$lb_y0 + $lb_height}]
 set pixel_y1 [expr {$pixel_y0 + 2 * $lb_height + 2 * $channel + $pair_gap}]
 set_io_pin_constraint -region left:$pixel_y0-$pixel_y1 -pin_names {pix_valid pix_sof pix_eol pix_data[*]}
 
 # Point port on the east edge at the FIFO channel
 set_io_pin_constraint -region right:[expr {$fifo_channel_y0 - 30}]-[expr {$fifo_channel_y1 + 30}] -pin_names {pt_valid pt_ready pt_data[*]}
 
-# Clock, reset and test on the south edge between line buffer and FIFO
-set_io_pin_constraint -region bottom:[expr {$lb_east + $halo + 2}]-[expr {$fifo_x - $halo - 2}] -pin_names {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
+# Clock, reset and test on the south edge under the line buffer
+set south_middle [expr {($lb_x0 + $lb_east) / 2}]
+set_io_pin_constraint -region bottom:[expr {$south_middle - 60}]-[expr {$south_middle + 60}] -pin_names {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.0
 
 # Swap every flop for its scan twin

@@ -23,9 +23,11 @@ estimate_parasitics -global_routing
 repair_antennas -ratio_margin 30 -iterations 5
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 repair_design -slew_margin 10 -cap_margin 10
 source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -10,6 +10,9 @@ set_dont_use $lmd_dont_use
 source $::env(FLOW_DIR)/capture_place.tcl
 source $::env(FLOW_DIR)/macro_ties.tcl
 
+# Buffer every port, so that each one that switches sees a single cell
+buffer_ports -inputs -outputs
+
 # Place once, without timing, to find where the flops and the loads of
 # the high-fanout nets sit
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
@@ -32,6 +35,8 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # Legal placement
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -40,6 +45,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -47,4 +54,5 @@ report_worst_slack -max
 report_tns
 report_design_area
 lmd_hook place_end
+write_verilog $build/4_place.v
 lmd_save 4_place
