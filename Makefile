@@ -43,7 +43,7 @@ $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl f
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
+$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
 $(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -87,13 +87,30 @@ ci-flow: place floorplan-check early
 	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_OUT)/4_place.v
 
 # Every level, from a clean checkout to GDS, then the sign-off command
-signoff: gds
+signoff: gds eco-b
 	signoff run signoff/lmd.toml
+	signoff run signoff/lmd_b.toml
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
 
 FORCE:
+
+# Revision B: a timing ECO on revision A's routed layout, in its own folder
+FLOW_B := $(BUILD)/flow_b
+eco-b: $(FLOW_B)/8_final.gds
+$(FLOW_B)/8_final.sum: $(FLOW_OUT)/8_final.odb flow/eco_b.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+	@mkdir -p $(FLOW_B)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage eco_b: inputs changed"; fi
+$(FLOW_B)/8_final.odb: $(FLOW_B)/8_final.sum
+	BUILD_DIR=$(CURDIR)/$(FLOW_B) ECO_START=$(CURDIR)/$(FLOW_OUT)/8_final.odb \
+	    $(call PNR_RUN,$(FLOW_B)/eco_b.log,flow/eco_b.tcl)
+$(FLOW_B)/8_final.gds: $(FLOW_B)/8_final.odb flow/gds.py
+	python3 flow/gds.py $(FLOW_B)/8_final.def $@
+
+signoff-b: eco-b
+	signoff run signoff/lmd_b.toml
 
 # Hand-off views: LEF, Liberty and SPEF for each corner (one session a
 # corner), netlist and the SDC of each mode

@@ -64,12 +64,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through two-flop synchronizers"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "reset is held inactive while shifting, and the tester drives it directly in test mode"
-
 [[coverage.exclude]]
 module = "lmd_row_setup"
 text = ["end else if (age == AGE_DECIDE) begin", "end else if ((state == ST_HOLD) && (age == AGE_LAST_HOLD)) begin"]
