@@ -14,7 +14,7 @@ export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views picture \
-        signoff signoff-b eco-b early ci-flow floorplan-check clean FORCE
+        signoff signoff-b eco-b project-checks early ci-flow floorplan-check clean FORCE
 
 all: gds
 
@@ -88,8 +88,20 @@ ci-flow: place floorplan-check early
 
 # Every level, from a clean checkout to GDS, then the sign-off command
 signoff: gds eco-b
-	signoff run signoff/lmd.toml
-	signoff run signoff/lmd_b.toml
+	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd
+	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b
+	$(MAKE) project-checks
+
+# The project's own checks of what the sign-off command does not measure
+project-checks: floorplan-check
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_OUT)/8_final.v
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_B)/8_final.v SCAN_ORDER=$(FLOW_OUT)/scan_chains.txt
+	$(MAKE) xcheck
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_OUT)/8_final.v XCHECK_PLUSARGS=+stitched
+	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_OUT)/8_final.def
+	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_B)/8_final.def
+	openroad -exit -no_splash -python scripts/eco_record.py $(FLOW_OUT)/8_final.def $(FLOW_B)/8_final.def \
+	    $(BUILD)/signoff/lmd/report.json $(BUILD)/signoff/lmd_b/report.json
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)

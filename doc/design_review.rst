@@ -27,11 +27,13 @@ run, recorded in runs/, and the CI floorplan check.
        record offered in that cycle and takes the next one twice.
      - serious
      - ``pt_ready`` drives the output stage's load enables directly, and a
-       registered copy serves only the FIFO read side.
+       FIFO read side decides from the output stage's own valid flops, so
+       it needs no registered copy.
      - yes
      - +test=backpressure (ready high, toggling, random, released after
        10,000 low cycles, exactly-once scoreboard, stability assertion);
-       placed timing (runs/ record) from ``pt_ready``
+       sign-off timing of revision A at the slow corner, with ``pt_ready``
+       at 4.81 ns (runs/ record 05)
    * - R2
      - A row mapped above or below the frame, or stepping back, waits for a
        line that never comes or reads the previous frame's slot, and the
@@ -74,11 +76,13 @@ run, recorded in runs/, and the CI floorplan check.
      - The west macro stack with the row table was 1,540 to 1,581 um tall
        against a 1,530 um core, and the east region was above 56%.
      - serious
-     - Line-buffer channels of 80 to 100 um, row table side by side on the
+     - Line-buffer channels of 100 um, row table side by side on the
        north edge, background in the north-east corner, no region above 60%.
+       The first synthesis gave a smaller core (1,514 um tall), and the
+       stack stands above the FIFO pair, whose height had closed a channel.
      - no
-     - CI floorplan check (utilization by region); placed timing (runs/
-       record, global-route overflow)
+     - CI floorplan check (regions at 25 to 30% of their free area); global
+       routing without overflow (runs/ records 02 to 05)
    * - R7
      - Counting only datapath latency, a row set up during the previous row
        or waiting for its line was read up to 1,500 cycles before its first
@@ -124,8 +128,9 @@ run, recorded in runs/, and the CI floorplan check.
      - Logic capped at 4.5 ns a stage at synthesis with scan flops, window
        nets buffered or chained from ``Q_N``, gated branches balanced.
      - no
-     - placed timing (runs/ record, slow corner with scan flops, worst slack
-       within 5% of the period)
+     - synthesis and placed timing with scan flops (runs/ record 01, +0.30
+       to +0.46 ns at placement); sign-off of revision A (+0.49 ns setup,
+       clock checks passed)
    * - R12
      - The unit table was summed wrong, tie cells were left out, and the
        stated core gave 54% rather than 52%.
@@ -134,8 +139,8 @@ run, recorded in runs/, and the CI floorplan check.
        the outline derived from the scan-mapped area with ties at 52% and
        3:2.
      - yes
-     - placed timing (runs/ record, synthesis statistics by unit); CI
-       floorplan check (52%)
+     - synthesis statistics by unit (runs/ record 01, 25,604 logic cells);
+       CI floorplan check (52.0% at the floorplan)
    * - S1
      - A host that resends the full table every blanking keeps the background
        default forever, and an early ``pix_sof`` in the first frame leaves

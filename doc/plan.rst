@@ -863,8 +863,8 @@ There is one clock, ``clk`` (SDC clock ``core_clk``).
      - 1, 1
      - scan shift, ``rst_n`` held high
 
-Every flop is a scan flop (sg13g2_sdfrbp_1), in eight chains of about 750
-flops from ``scan_in[n]`` to ``scan_out[n]``. The flops are swapped in after
+Every flop is a scan flop (sg13g2_sdfrbp_1), in eight chains of about 611
+flops (4,888 in all) from ``scan_in[n]`` to ``scan_out[n]``. The flops are swapped in after
 the floorplan and stitched by location after a first global placement. In RTL
 ``scan_out`` is tied to 0.
 
@@ -946,46 +946,48 @@ cells with scan flops and tie cells plus the macros, over the core area.
      -
      - 1,248,004
 
-With the estimated 0.72 mm2 of standard cells, the core needs
-(0.72 + 1.248) / 0.52 = 3.785 mm2. A die of 2,406 x 1,604 um (3:2) with a
-10 um margin gives a core of 2,386 x 1,584 um (419 rows of 3.78 um) and 52.1%
-utilization. The free core area is 2.53 mm2, so the cells average 28% of the
-space between the macros. These figures rest on the plan's area estimate and
-are replaced by the same derivation from the first synthesized netlist.
+The first synthesis gave 468,574 um2 of standard cells, and the scan flops
+add 16.3 um2 each over their plain twins, so the cells with scan flops and
+tie cells come to 548,584 um2. The floorplan script derives the outline from
+the netlist it reads: (548,584 + 1,248,004) / 0.52 = 3,454,977 um2 of core,
+which a 3:2 die with a 20 um core margin reaches at 2,330.40 x 1,553.58 um
+(rounded up to the row and site grid). The core is 2,290.40 x 1,513.58 um,
+and the placed layout of the first full run starts at 52.0% and ends at
+53.8% after buffering.
 
 Placement
 ---------
 
-* The line buffer fills the south-west, in two columns of four banks (even
-  rows west, odd rows east), each column as two facing pairs. In a pair the
-  lower bank is mirrored (MX, pins up) and the upper one is unmirrored (R0,
-  pins down), with a channel of 80 to 100 um between them that holds only the
-  pair's capture registers, tie cells and write fan-out. The pairs are 40 um
-  apart, so the stack is 2 x (2 x 136.97 + 90) + 40 = 768 um tall and
-  1,406 um wide plus halos. The channels carry the captured words east.
-* The lanes and the ridge filter are east of the line buffer, one register
-  stage from the channels.
-* The row table is on the north edge at the west, its two macros side by
-  side with pins down (833 x 119 um), with configuration and row setup below.
-  Threshold and extraction fill the band between the line buffer and the
-  north edge.
-* The background macros are a facing pair in the north-east corner, with the
-  background update in their channel.
-* The output FIFO macros are a facing pair in the south-east corner. The
-  output stage is in their channel, and the point port pins are on the east
-  edge at its height.
-* Pixel pins are on the west edge at the line-buffer channels. Clock, reset,
-  ``scan_en``, ``test_mode`` and the scan pins are on the south edge.
+* The line buffer's two columns of four banks stand in the west half, each
+  column as two facing pairs (lower bank MX with pins up, upper bank R0 with
+  pins down) around a channel of 100 um, with 40 um between the pairs and
+  20 um between the columns. The stack is 2 x (2 x 136.97 + 100) + 40 =
+  788 um tall and 1,426 um wide, and it stands 20 um above the FIFO pair.
+  At the FIFO's height the FIFO closed the east end of the lower channel, so
+  its wires went over the upper banks.
+* A corridor of 60 um west of the stack is kept free of cells. The pixel
+  inputs and the write nets reach the channels' west ends through it.
+* Each channel is a fence that holds only fixed cells and their repeaters:
+  the 32 capture registers of each bank, one per B_DOUT pin in the row next
+  to the pins, the macros' tie cells (eight pins each) in the second row,
+  and the repeaters of nets whose loads all lie in the channel. Read data
+  leaves the channels to the east.
+* The lanes, the ridge filter, threshold and extraction fill the area east
+  of and above the stack. The row table is on the north edge at the west
+  with pins down, the background pair in the north-east corner, and the
+  output FIFO pair in the south-east corner with the output stage in its
+  channel.
+* Pixel pins are on the west edge at the line-buffer channels, the point
+  port on the east edge at the FIFO channel, and clock, reset, test and scan
+  pins on the south edge under the stack.
 
-The lanes and the ridge filter are about 19,900 of the 31,800 cells, or about
-0.45 mm2 of the estimated 0.72 mm2. East of the line buffer, between the
-output FIFO pair (354 um tall) and the background pair (298 um tall), about
-950 x 890 um remain, so that region starts near 53%. The band above the line
-buffer holds about 8,000 cells in about 0.9 mm2 and starts near 20%.
+The reset and the scan enable are driven by balanced trees of eight loads a
+buffer, built after the first placement. Every port has a buffer.
 
 Macros are placed by a script that finds them by cell name, in R0 or MX only,
-with halos. No region starts above 60% utilization, and global routing must
-show no overflow. The CI floorplan check reports utilization by region.
+with 4 um halos. The CI floorplan check holds the placed layout to the
+outline, utilization, keep-outs, pin sides, macro orientation, the facing
+pairs, the scan chains and the layers, and reports utilization by region.
 
 Routing and power
 -----------------

@@ -29,12 +29,16 @@ foreach net [$block getNets] {
 # Repair revision A's routed layout against revision B's margins, with
 # hold aimed 20 ps past the margin and setup left as it is unless it
 # misses, then the slow SRAM inputs. Only new and resized cells may move.
+# One round: a second one left 22 pins over 0.8 ns and changed 313 cells,
+# a third cost 0.8 ns of setup, and rounds on OpenROAD's extraction over
+# the router's cost 0.27 ns of setup with more pins over. The slew that
+# one round leaves is listed as open.
 lmd_repair_round eco_b_round1 0.02
 lmd_macro_pin_round eco_b_pins 0.45
 check_antennas -report_file $build/eco_b_antenna.rpt
 
 # Time the result
-lmd_extract eco_b_final
+lmd_extract eco_b_final 1
 report_tns
 lmd_hook eco_end
 write_verilog $build/8_final.v

@@ -1,22 +1,25 @@
 # Repair rounds on a routed layout
 
-# Read parasitics extracted from the layout as it stands, by the router's
-# own extraction or, with openroad set, by OpenROAD's. The router's gave a
+# Read parasitics extracted from the layout as it stands: the router's own
+# extraction, and with openroad set OpenROAD's over it. The router's gave a
 # third of the slew at some SRAM inputs that sign-off's extraction gives,
 # but it annotates every net, where OpenROAD's file leaves some of the
-# router's escaped names out.
+# router's escaped names out. Read in that order, each net takes OpenROAD's
+# parasitics where its file has them and the router's elsewhere.
 proc lmd_extract {name {openroad 0}} {
     global build platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.router.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.router.spef
+    }
     if {$openroad} {
         write_def $build/$name.def
         exec env EXTRACT_DEF=$build/$name.def EXTRACT_SPEF=$build/$name.spef \
             openroad -exit -no_splash $::env(FLOW_DIR)/extract.tcl >& $build/$name.extract.log
-    } else {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $build/$name.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/$name.spef
+        foreach corner {slow fast} {
+            read_spef -corner $corner $build/$name.spef
+        }
     }
     report_worst_slack -max
     report_worst_slack -min
@@ -51,11 +54,11 @@ proc lmd_eco_route {name} {
 
 # Repair slew with a margin for the sign-off's maximum RC (12% more
 # capacitance), then hold and setup
-proc lmd_repair_round {name hold_margin} {
-    lmd_extract $name
+proc lmd_repair_round {name hold_margin {slew_margin 25} {openroad 0}} {
+    lmd_extract $name $openroad
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin 25 -cap_margin 15
+    repair_design -slew_margin $slew_margin -cap_margin 15
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
     repair_timing -setup -setup_margin 0
     lmd_eco_route $name

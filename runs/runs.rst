@@ -1,0 +1,70 @@
+====
+Runs
+====
+
+Each row is one layout run that decided something, from a clean build of its
+commit's files unless the record says otherwise. Timing is the flow's own
+report at the stage reached, at the slow corner for setup and both corners
+for hold, unless the record gives sign-off's figures. Overflow counts global
+routing edges over the tracks that detailed routing can fill, not over the
+adjusted capacity. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 10 9 9 9 11 9 13
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - First synthesis, ``LANES`` = 4
+     - synthesis
+     - +0.19 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 468,574
+   * - 02
+     - First floorplan, open channels
+     - global route
+     - 0.00
+     - 0.00
+     - +0.06
+     - 0 (2,133 edges over adjusted capacity)
+     - n/a
+     - 608,855 (placed)
+   * - 03
+     - Fences and blockages in the line-buffer stack, macro tie cells,
+       reset and scan-enable trees
+     - global route
+     - +0.25
+     - 0.00
+     - -0.15
+     - 0
+     - n/a
+     - n/a
+   * - 04
+     - Channel repeaters, port buffers
+     - signoff timing
+     - +0.21
+     - 0.00
+     - -0.21
+     - 0
+     - 0
+     - n/a
+   * - 05
+     - Stack above the FIFO pair, repair after routing
+     - signoff timing
+     - +0.47
+     - 0.00
+     - +0.04
+     - 0
+     - 0
+     - n/a
