@@ -47,9 +47,11 @@ if {$lmd_mode eq "func"} {
     set_case_analysis 1 [get_ports rst_n]      ;# reset is held inactive while shifting
 }
 
-# Drive and load at every port
-set lmd_inputs [all_inputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $lmd_inputs
+# Drive and load at every port. The timing views leave the driver out,
+# since the view writer would count it into every arc.
+if {![info exists ::env(LMD_VIEWS)]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # Slew and fanout limits
