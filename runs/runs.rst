@@ -60,11 +60,20 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - n/a
    * - 05
-     - Stack above the FIFO pair, repair after routing
-     - signoff timing
-     - +0.47
+     - Stack above the FIFO pair, repair after routing; SIGNOFF PASS
+     - GDS
+     - +0.486
      - 0.00
-     - +0.04
+     - +0.037
      - 0
      - 0
-     - n/a
+     - 657,410
+   * - 06
+     - Revision B ECO, one round (sign-off)
+     - GDS
+     - +0.487
+     - 0.00
+     - +0.017
+     - 0
+     - 0
+     - 660,977
