@@ -955,6 +955,9 @@ which a 3:2 die with a 20 um core margin reaches at 2,330.40 x 1,553.58 um
 and the placed layout of the first full run starts at 52.0% and ends at
 53.8% after buffering.
 
+The RTL is ready to freeze at commit 45e9530, and this outline freezes with
+it.
+
 Placement
 ---------
 
