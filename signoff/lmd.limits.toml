@@ -64,3 +64,10 @@ ir_drop_pct = 3                    # per rail
 [[goal]]
 figure = "bench_row_cycles"
 max = 250
+
+# Outline at RTL freeze: 3:2 die at 52% starting utilization, about
+# 2,330 x 1,554 um (3,620,463 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 3600000
+max = 3640000

@@ -1,23 +1,23 @@
-# Lane-marking detector, revision B: limits of the timing ECO
+# Lane-marking detector, revision B: limits of the automotive stepping
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000                      # as revision A
 
 [timing]
-max_slew_ns = 0.8                  # revision B, faster edges for the aging guard band
+max_slew_ns = 0.8                  # revision B, faster edges
 
 # Core clock
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 7.407
+period_ns = 7.407                  # 135 MHz, 2,000 cycles a line
 uncertainty_ns = [0.06, 0.2]       # revision B hold margin
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["shift"]
-period_ns = 40.0
-uncertainty_ns = [0.06, 0.2]
+period_ns = 40.0                   # scan shift at 25 MHz
+uncertainty_ns = [0.06, 0.2]       # revision B hold margin
 
 # Drive and load at every port
 [[timing.port]]
@@ -54,23 +54,20 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 
 [routing]
-top_layer = "TopMetal1"
+top_layer = "TopMetal1"            # TopMetal2 is left to the chip
 top_supply_layer = "TopMetal1"
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 3                    # per rail
 
-# Throughput as revision A
+# Throughput: eight output rows within a 2,000-cycle source line
 [[goal]]
 figure = "bench_row_cycles"
 max = 250
 
-# ECO budget: at most 1,500 cells added and 300 resized or moved
+# Outline at RTL freeze: 3:2 die at 52% starting utilization, about
+# 2,330 x 1,554 um (3,620,463 um2)
 [[goal]]
-figure = "cells_added"
-max = 1500
-
-[[goal]]
-figure = "eco_changed_cells"
-value = "cells_resized + cells_moved"
-max = 300
+figure = "die_area_um2"
+min = 3600000
+max = 3640000

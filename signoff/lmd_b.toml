@@ -83,3 +83,14 @@ extra_rules = false
 start = "build/flow/8_final.def"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "revision B may add buffers and resize or move cells, and keeps the RTL, the clock tree, the macros and the pins"
+
+# ECO budget: at most 1,500 cells added and 300 existing cells resized or
+# moved
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_resized + cells_moved"
+max = 300
