@@ -14,7 +14,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(master).v)
 SIM := poppy sim -nospecify --seed 1
 
-.PHONY: eqcheck xcheck scan-sim
+.PHONY: equivalence xcheck scan-sim
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -47,7 +47,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_BUDGET_S ?= 1800
 EQ_DIR := $(TOOLS_OUT)/eqcheck
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
@@ -93,3 +93,6 @@ scan-sim: $(SCAN_NETLIST) tests/scan/lmd_scan_tb.sv tools/scan_chains.tcl
 	@$(SIM) -f $(SCAN_DIR)/files.f --top lmd_scan_tb > $(SCAN_DIR)/sim.log 2>&1; \
 	    status=$$?; grep -E '^(scan:|SCAN|ERROR|FATAL)' $(SCAN_DIR)/sim.log | head -n 40; \
 	    test $$status = 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+# Equivalence of revision B with revision A
+include tools/revision_eq.mk
