@@ -39,6 +39,53 @@ proc lmd_wire_setup {} {
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 }
 
+# Give each cut layer the technology LEF's resistance again for extraction.
+# The platform's wire settings give the vias a tenth of it, which made some
+# long nets' slew a third of sign-off's.
+proc lmd_cut_resistance {} {
+    global platform
+    set tech [ord::get_db_tech]
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set db_layer [$tech findLayer $layer]
+            if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
+                $db_layer setResistance $ohms
+            }
+        }
+    }
+    close $lef
+}
+
+# Extract the routed wires and read them at each corner. Sign-off times the
+# slow corner with the rules' capacitance 12% up and the fast one 12% down
+# (the unit in its parasitics files), so each corner gets a copy so scaled.
+array set lmd_corner_scale {slow 1.12 fast 0.88 typ 1.0}
+proc lmd_extract_spef {spef corners} {
+    global platform lmd_corner_scale
+    lmd_cut_resistance
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $corners {
+        set source [open $spef]
+        set copy [open [file rootname $spef]_$corner.spef w]
+        while {[gets $source line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $lmd_corner_scale($corner) PF"
+            }
+            puts $copy $line
+        }
+        close $source
+        close $copy
+    }
+}
+
 # Cells the layout must not pick
 set lmd_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dlhq_1 sg13g2_IOPad*}
 

@@ -1,4 +1,4 @@
-# Hand-off views of one corner
+# Hand-off views of one corner or one mode
 
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(VIEW_CORNER)
@@ -15,25 +15,42 @@ foreach master $sram_masters {
 read_db $build/8_final.odb
 lmd_wire_setup
 set ::clock_tree_built 1
+
+# Leave the driving cell out of every view. The timing model would count it
+# into each arc, and the written SDC would name the slow library.
 set ::env(LMD_VIEWS) 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 
-# Extract the routed wires with the kit's rules
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/lmd_$corner.spef
+# Write the constraints of one mode, with the port budgets taken against
+# this layout's clock tree
+if {[info exists ::env(VIEW_MODE)]} {
+    set mode $::env(VIEW_MODE)
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::env(SDC_FILE)
+    write_sdc $views/lmd_$mode.sdc
+    puts "views: wrote the $mode constraints in $views"
+} else {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 
-# Write the timing model of this corner
-write_timing_model -library_name lmd_$corner $views/lmd_$corner.lib
+    # Extract the routed wires with the corner's RC, and keep the corner's
+    # copy as its view
+    set nominal $::env(VIEW_WORK)/$corner.spef
+    lmd_extract_spef $nominal $corner
+    file rename -force [file rootname $nominal]_$corner.spef $views/lmd_$corner.spef
+    file delete $nominal
+    read_spef $views/lmd_$corner.spef
+    report_parasitic_annotation
 
-# Write the corner-free views once, with the slow corner
-if {$corner eq "slow"} {
-    write_abstract_lef $views/lmd.lef
-    write_verilog $views/lmd.v
-    foreach mode {func shift} {
-        set ::env(SIGNOFF_MODE) $mode
-        read_sdc $::env(SDC_FILE)
-        write_sdc $views/lmd_$mode.sdc
+    # Write the timing model of this corner
+    write_timing_model -library_name lmd_$corner $views/lmd_$corner.lib
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # Write the corner-free views once, with the slow corner
+    if {$corner eq "slow"} {
+        write_abstract_lef $views/lmd.lef
+        write_verilog $views/lmd.v
+        write_verilog -include_pwr_gnd $views/lmd_pg.v
     }
+    puts "views: wrote the $corner views in $views"
 }
-puts "views: wrote the $corner views in $views"

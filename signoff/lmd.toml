@@ -74,3 +74,13 @@ workload = "test=workload"
 
 [decks]
 extra_rules = false
+
+# Committed hand-off views of revision A, equal to those that make views
+# writes from the layout
+[[rebuilt]]
+committed = "views/A/*.lef"
+built = "build/views/A/*.lef"
+
+[[rebuilt]]
+committed = "views/A/*.lib"
+built = "build/views/A/*.lib"

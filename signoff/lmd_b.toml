@@ -94,3 +94,13 @@ max = 1500
 figure = "eco_changed_cells"
 value = "cells_resized + cells_moved"
 max = 300
+
+# Committed hand-off views of revision B, equal to those that make views
+# writes from the layout
+[[rebuilt]]
+committed = "views/B/*.lef"
+built = "build/views/B/*.lef"
+
+[[rebuilt]]
+committed = "views/B/*.lib"
+built = "build/views/B/*.lib"
