@@ -113,7 +113,7 @@ FORCE:
 # Revision B: a timing ECO on revision A's routed layout, in its own folder
 FLOW_B := $(BUILD)/flow_b
 eco-b: $(FLOW_B)/8_final.gds
-$(FLOW_B)/8_final.sum: $(FLOW_OUT)/8_final.odb flow/eco_b.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+$(FLOW_B)/8_final.sum: $(FLOW_OUT)/8_final.odb flow/eco_b.tcl flow/eco_round.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
 	@mkdir -p $(FLOW_B)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage eco_b: inputs changed"; fi

@@ -1,7 +1,7 @@
 # Revision B timing ECO on the routed revision A
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/repair_round.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
 lmd_read_libs
 read_db $::env(ECO_START)
 lmd_wire_setup
@@ -26,14 +26,13 @@ foreach net [$block getNets] {
     }
 }
 
-# Repair revision A's routed layout against revision B's margins, with
-# hold aimed 20 ps past the margin and setup left as it is unless it
-# misses, then the slow SRAM inputs. Only new and resized cells may move.
-# One round: a second one left 22 pins over 0.8 ns and changed 313 cells,
-# a third cost 0.8 ns of setup, and rounds on OpenROAD's extraction over
-# the router's cost 0.27 ns of setup with more pins over. The slew that
-# one round leaves is listed as open.
-lmd_repair_round eco_b_round1 0.02
+# Repair revision A's routed layout against revision B's margins on
+# sign-off's RC corners, with hold aimed 20 ps past the margin and setup
+# left as it is unless it misses, then the slow SRAM inputs. Long nets that
+# miss the slew limit get stronger drivers and are kept from the repair.
+# Only new and resized cells may move. The slew that this leaves is listed
+# as open: run records 08 give the attempts.
+lmd_eco_round eco_b_round1 0.02
 lmd_macro_pin_round eco_b_pins 0.45
 check_antennas -report_file $build/eco_b_antenna.rpt
 

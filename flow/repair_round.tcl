@@ -26,13 +26,13 @@ proc lmd_extract {name {openroad 0}} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
-# Place new and resized cells with every other cell locked, then route the
-# changed nets again and refill
-proc lmd_eco_route {name} {
+# Place new and resized cells, and any cells named as movable, with every
+# other cell locked, then route the changed nets again and refill
+proc lmd_eco_route {name {movable {}}} {
     global build
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch]} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch] && $inst ni $movable} {
             $inst setPlacementStatus LOCKED
         }
     }
