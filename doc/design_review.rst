@@ -3,14 +3,18 @@ Design review record
 =====================
 
 The plan was reviewed before design work by reviewers who had no part in it,
-working from the requirements and the plan alone. Findings R1 to R12 come
-from that review. Cases S1 to S5 come from a second review of the plan, made
-by reading only. Every finding below was accepted and the plan changed. The
-column Spec marks the findings whose fix is a rule of the specification or
-the interface document, which the reference model follows.
+working from the statement of work and the plan alone. Findings R1 to R12
+come from that review. Cases S1 to S5 come from a second review of the plan,
+made by reading only. Every finding below was accepted and the plan changed.
+The column Spec marks the findings whose fix is a rule of the specification
+or the interface specification, which the reference model follows.
 
-Bench runs are named by their plusarg. The flow runs are the placed timing
-run, recorded in runs/, and the CI floorplan check.
+Each finding is covered by something that passes on the current design. A
+testbench run is named by its plusarg, and all nine runs pass on the RTL and
+on both netlists in revision A's sign-off (run 05). An assertion is named by
+its module, and is checked in every run. A sign-off check is named as the
+sign-off command names it, with the run that passed it. The floorplan check
+is the project's own check, which CI runs on the placed layout.
 
 .. list-table::
    :header-rows: 1
@@ -30,10 +34,11 @@ run, recorded in runs/, and the CI floorplan check.
        FIFO read side decides from the output stage's own valid flops, so
        it needs no registered copy.
      - yes
-     - +test=backpressure (ready high, toggling, random, released after
-       10,000 low cycles, exactly-once scoreboard, stability assertion);
-       sign-off timing of revision A at the slow corner, with ``pt_ready``
-       at 4.81 ns (runs/ record 05)
+     - * +test=backpressure (``pt_ready`` toggling, random, low for 10,000
+         cycles, exactly-once scoreboard)
+       * assertion ``offer_stable`` in ``lmd_out_fifo``
+       * sign-off check slack, with ``pt_ready`` at its 4.81 ns budget
+         (run 05)
    * - R2
      - A row mapped above or below the frame, or stepping back, waits for a
        line that never comes or reads the previous frame's slot, and the
@@ -42,8 +47,9 @@ run, recorded in runs/, and the CI floorplan check.
      - Static validity rules, skipped rows with a default background word,
        and abandonment of waiting rows at ``pix_sof``.
      - yes
-     - +test=limits (rows above and below the frame, a backward step, a
-       horizon past the last row and back, watchdog, skip counts)
+     - * +test=limits (rows above and below the frame, a backward step, the
+         horizon past the last line and back, skip counts, the testbench's
+         watchdog)
    * - R3
      - With f = 1,700 px at 1.3 m and an 8 m view, rows nearer than 7.6 m
        step more than 3.5 pixels and the lanes' taps leave the shared window.
@@ -51,8 +57,10 @@ run, recorded in runs/, and the CI floorplan check.
      - Fetch modes shared, pair and single (128, 256, 512 cycles) chosen by
        the step, and columns outside the image read as 0 without wrapping.
      - yes
-     - +test=near_rows (that camera, rows 455 to 511 against the model, no
-       overrun)
+     - * +test=near_rows (that camera, 28.5 m to 5 m, all 512 rows against
+         the model)
+       * assertion in ``lmd_fetch_engine`` that both taps of an issued lane
+         lie in the window
    * - R4
      - A row-table packet cut after 300 beats leaves a mixed table, and
        after a lost ``pix_sof`` pixel lines are parsed as packets.
@@ -61,8 +69,9 @@ run, recorded in runs/, and the CI floorplan check.
        ``table_complete`` flag with an ascending coverage pointer, and
        frames disabled until a camera packet and a complete table arrive.
      - yes
-     - +test=stream_errors (``pix_sof`` after 300 table beats, short packet,
-       lost ``pix_sof``); +test=reset (reset in mid-table)
+     - * +test=stream_errors (table cut by ``pix_sof`` after 300 beats,
+         short table packet, lost ``pix_sof``, reset in mid-table)
+       * +test=reset (reset in mid-packet)
    * - R5
      - With ``pt_ready`` low across a frame end the trailer is dropped like
        a record and the frame boundary is lost.
@@ -70,8 +79,9 @@ run, recorded in runs/, and the CI floorplan check.
      - Records need two free entries, a trailer one, and a trailer without
        room waits in a register that later trailers merge into.
      - yes
-     - +test=backpressure (ready low across two frame ends, delivered plus
-       dropped equals the model's count per frame)
+     - * +test=backpressure (``pt_ready`` low across three frame ends,
+         delivered plus dropped equals the model's count per frame)
+       * assertion ``record_leaves_trailer_entry`` in ``lmd_out_fifo``
    * - R6
      - The west macro stack with the row table was 1,540 to 1,581 um tall
        against a 1,530 um core, and the east region was above 56%.
@@ -81,8 +91,10 @@ run, recorded in runs/, and the CI floorplan check.
        The first synthesis gave a smaller core (1,514 um tall), and the
        stack stands above the FIFO pair, whose height had closed a channel.
      - no
-     - CI floorplan check (regions at 25 to 30% of their free area); global
-       routing without overflow (runs/ records 02 to 05)
+     - * floorplan check (placed regions at 20.3%, 35.3% and 30.9% of their
+         free area, limit 60%)
+       * global routing without overflow (runs 03 to 05)
+       * sign-off checks placement and routing (run 05)
    * - R7
      - Counting only datapath latency, a row set up during the previous row
        or waiting for its line was read up to 1,500 cycles before its first
@@ -91,8 +103,10 @@ run, recorded in runs/, and the CI floorplan check.
      - Read issued 27 to 32 cycles before the lanes free up, a fresh read
        after a wait, and an assertion on the interval.
      - yes
-     - Assertion in every run, exercised by +test=workload (back-to-back far
-       rows) and +test=limits (rows that wait for their lines)
+     - * assertion in ``lmd_row_setup`` on the interval from table read to
+         ``row_go``
+       * +test=workload (back-to-back far rows)
+       * +test=frame_cancel (rows that wait for their line)
    * - R8
      - ``rst_n`` falling just after an edge clears the 65 output flops
        mid-cycle, so a consumer can take ``pt_valid`` with part of
@@ -101,8 +115,9 @@ run, recorded in runs/, and the CI floorplan check.
      - The output FIFO and output stage are reset at an edge from a copy of
        ``rst_n`` synchronized in both directions.
      - yes
-     - +test=reset (``rst_n`` falling at several points in a cycle during
-       an offered record, edge-only change assertion)
+     - * +test=reset (``rst_n`` falling at 0.02, 0.1, 0.5 and 0.9 of a cycle
+         with a record offered, the testbench's check that the port changes
+         only at rising edges)
    * - R9
      - For width 16, the boxes of column 511 cover columns 503 to 534, which
        in the stream are the next row's columns 0 to 22.
@@ -110,16 +125,17 @@ run, recorded in runs/, and the CI floorplan check.
      - Row tag on every group, and columns whose boxes reach past column 0
        or 511 are not eligible.
      - yes
-     - +test=row_edges (widths 16 and 2 back to back, marking at columns
-       500 to 511, bright block at columns 0 to 23 of the next row)
+     - * +test=row_edges (widths 16, 2, 3 and 15 back to back, bright block
+         at columns 500 to 511 of one row and 0 to 23 of the next)
+       * assertions in ``lmd_ridge`` on each group's row flags and width
    * - R10
      - Row 0 of the next frame is set up during blanking with the old camera
        model and table entry, and lands 12 rows off after a change.
      - moderate
      - Row 0's table read waits for the swap at ``pix_sof``.
      - yes
-     - +test=config (camera and table packets in one blanking, row 0 of the
-       next frame against the model)
+     - * +test=config (camera, table and threshold packets in one blanking,
+         row 0 of the next frame against the model)
    * - R11
      - A 5.5 ns multiplier stage leaves 0.55 ns of a 6.36 ns stage before
        scan mux, route pessimism and gated-branch skew, and window flops
@@ -128,9 +144,8 @@ run, recorded in runs/, and the CI floorplan check.
      - Logic capped at 4.5 ns a stage at synthesis with scan flops, window
        nets buffered or chained from ``Q_N``, gated branches balanced.
      - no
-     - synthesis and placed timing with scan flops (runs/ record 01, +0.30
-       to +0.46 ns at placement); sign-off of revision A (+0.49 ns setup,
-       clock checks passed)
+     - * sign-off checks slack (+0.486 ns setup at the slow corner),
+         electrical (fanout at most 8) and clocks (run 05)
    * - R12
      - The unit table was summed wrong, tie cells were left out, and the
        stated core gave 54% rather than 52%.
@@ -139,8 +154,10 @@ run, recorded in runs/, and the CI floorplan check.
        the outline derived from the scan-mapped area with ties at 52% and
        3:2.
      - yes
-     - synthesis statistics by unit (runs/ record 01, 25,604 logic cells);
-       CI floorplan check (52.0% at the floorplan)
+     - * floorplan check (3:2 die, 52.0% at the floorplan)
+       * sign-off checks goals (die area 3,620,463 um2 within its bounds) and
+         size (25,604 logic cells), run 05
+       * unit table of the first synthesis (run 01)
    * - S1
      - A host that resends the full table every blanking keeps the background
        default forever, and an early ``pix_sof`` in the first frame leaves
@@ -149,9 +166,10 @@ run, recorded in runs/, and the CI floorplan check.
      - A separate ``bg_valid`` flag, cleared by reset, set when an enabled
        frame has written all 512 words, untouched by table reloads.
      - yes
-     - +test=config (table resent every blanking, stored levels used from
-       the second frame); +test=frame_cancel (early ``pix_sof`` in the first
-       frame, default still used next frame)
+     - * +test=config (a table reload before frame 3, stored levels used in
+         frame 4)
+       * +test=frame_cancel (first enabled frame cut by ``pix_sof``, default
+         level still used in the next frame)
    * - S2
      - The FIFO's asynchronously cleared control flops feed the output stage
        while they change, so a torn record can be offered before the
@@ -161,8 +179,9 @@ run, recorded in runs/, and the CI floorplan check.
        two-way synchronized reset as an ordinary synchronous path, and no
        entry reaches the port within two edges of its write.
      - yes
-     - +test=reset (``rst_n`` falling during an offered record and during
-       FIFO writes); placed timing (runs/ record, ``srst_n`` timed as data)
+     - * +test=reset (``rst_n`` falling during an offered record)
+       * sign-off checks slack, where ``srst_n`` is timed as data, and
+         crossings (run 05)
    * - S3
      - A valid camera packet with ``frame_lines`` = 1,200 makes every later
        packet parse as a short line, so configuration is locked until reset.
@@ -170,18 +189,22 @@ run, recorded in runs/, and the CI floorplan check.
      - A camera packet with ``frame_lines`` outside 2 to 1,080 (or ``x_c``
        above 1,919) is rejected and counted, and the previous model stays.
      - yes
-     - +test=config (``frame_lines`` = 1,200 rejected, a following valid
-       packet takes effect)
+     - * +test=stream_errors (camera packets with ``frame_lines`` = 1,200
+         and ``x_c`` = 1,920 rejected, a following valid packet takes
+         effect)
    * - S4
      - A late row with step 5.3 that goes 10 cycles before line ``y`` + 4
        starts reads pixels of ``y`` + 4 and meets its writes on one address.
      - serious
      - A row is late, skipped and counted as an overrun once line ``y`` + 3
-       has started; a row caught by line ``y`` + 4 after a short line is
+       has started. A row caught by line ``y`` + 4 after a short line is
        cancelled before the first write.
      - yes
-     - +test=limits (rows falling behind, overrun and skip counts);
-       +test=stream_errors (short lines under a fetching row)
+     - * +test=limits (late rows, a row cut by line ``y`` + 4 after two short
+         lines, overrun and skip counts)
+       * +test=stream_errors (short lines)
+       * assertion in ``lmd_line_buffer`` that no bank reads and writes one
+         address in one cycle
    * - S5
      - A row in progress at an early ``pix_sof`` fetches the new frame's
        line 0 from its slot, and its records follow the trailer into the new
@@ -191,5 +214,5 @@ run, recorded in runs/, and the CI floorplan check.
        yet in the FIFO, counts it as skipped, then takes the trailer ahead of
        any new record.
      - yes
-     - +test=frame_cancel (``pix_sof`` during a row in each fetch mode,
-       trailer before the first new record, prefix rule for the cut row)
+     - * +test=frame_cancel (``pix_sof`` with a row in progress, trailer
+         before the first new record, prefix rule for the cut row)

@@ -12,8 +12,10 @@ reduced to runs of marked columns. Records leave through a 256-entry FIFO on a
 valid/ready port, and every frame ends with a status trailer.
 
 The block is one flat level (``lmd``) in IHP SG13G2 at 135 MHz with 14 SRAM
-macros and about 32,000 cells, with ``LANES`` = 4. The ports and the outcome
-of every access collision are given in the interface specification.
+macros and ``LANES`` = 4. It was planned at about 32,000 instances, and the
+first synthesis gave 25,604 logic cells. The ports and the outcome of every
+access collision are given in the interface specification, and the
+integration notes give what the chip needs to place, power and time it.
 
 Data flow
 =========
@@ -254,8 +256,8 @@ Row table
 
 The row table has 512 entries of 32 bits, entries 0 to 255 in one
 RM_IHPSG13_1P_256x32 macro and 256 to 511 in the other. Entry ``i`` describes
-output row ``i``: ``Z`` = bits [15:0], the depth in metres as unsigned 8.8,
-and ``w`` = bits [20:16], the filter width. The other bits are stored and
+output row ``i``. Bits [15:0] hold ``Z``, the depth in metres as unsigned 8.8,
+and bits [20:16] hold ``w``, the filter width. The other bits are stored and
 ignored. The table has no reset value.
 
 Payload beat ``j`` (1 to ``count``) of a row-table packet whose header passed
@@ -427,6 +429,45 @@ least 27 and at most 32 cycles, waits included. The scheduler issues the read
 from a fresh read of the same entry (the entry cannot change in the meantime).
 An assertion in ``lmd_row_setup`` checks the interval in every simulation.
 
+Row setup starts when the fetch engine has 28 cycles or fewer left of the
+previous row, and then runs a fixed schedule, counted in cycles after the
+table read. Each Newton product depends on the one before, so it waits for
+the four stages of the multiplier. The two last products are independent and
+follow each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - Step
+   * - 0
+     - table read
+   * - 1
+     - entry registered (``entry_q``)
+   * - 2, 3
+     - leading one of ``Z``, then ``M`` and the seed
+   * - 4, 8
+     - first Newton step (``t``, then ``r``)
+   * - 12, 16
+     - second Newton step
+   * - 20, 21
+     - ``P`` and ``Q`` issued
+   * - 24, 25
+     - row position, then ``s16`` and ``step`` registered
+   * - 26
+     - validity, line and fetch-engine checks, go decided
+   * - 27
+     - ``row_go``
+   * - 28
+     - first fetch address
+
+The first fetch address thus follows the read by 28 cycles, 4 inside the
+32-cycle limit. If the fetch engine were still busy at cycle 26, the row
+would hold until cycle 30 at most and then be read again. That cannot happen,
+because setup starts only once the engine has 28 cycles or fewer left and its
+count never rises.
+
 Late rows
 ---------
 
@@ -467,8 +508,8 @@ Skipped and cancelled rows
 
 A *skipped* row (statically invalid or late) has no fetches and no records.
 Its background word is written with ``bg_default`` in all eight segments,
-and it adds one to the skipped-row count. A skipped row's setup occupies row setup for at most 32
-cycles.
+and it adds one to the skipped-row count. A skipped row's setup occupies
+row setup for at most 32 cycles.
 
 A *cancelled* row (at ``pix_sof`` or by line ``y`` + 4) stops its fetches.
 Its records that have not yet entered the FIFO are discarded, so the records
@@ -523,23 +564,23 @@ Cycle budgets
      - Cycles
    * - Source line at 1080p60 and 135 MHz
      - 2,000
-   * - One row, shared mode
+   * - One row, shared mode (512 columns over 4 lanes)
      - 128
    * - Eight rows in one line, shared mode, back to back
      - 8 x 128 + 32 = 1,056, leaving 944
-   * - Row setup, table read to go
-     - 27 (limit 32)
+   * - Row setup, table read to first fetch address
+     - 28 (limit 32)
    * - Goal for ``row_cycles`` (eight rows a line)
      - 2,000 / 8 = 250
 
-Rows of one source pair must fit their line: their fetch cycles plus 32 must
-not exceed 2,000, or the later rows fall behind and become late. In pair mode
-this allows seven rows a line and in single mode three. A pair-mode row needs
-``step`` > 3.5, which occurs only near the camera where the rows spread over
-several source lines. With the example camera and a table spaced evenly in
-``Z`` from 28.5 m to 5 m, a shared row at 28.5 m lies 0.125 source rows from
-its neighbour and a pair row at 7.6 m lies 1.76 source rows from its
-neighbour.
+The fetch cycles of the rows of one source pair, plus 32 for the first
+setup, must not exceed 2,000, or the later rows fall behind and become late.
+In pair mode this allows seven rows a line (1,824 cycles) and in single mode
+three (1,568). A pair-mode row needs ``step`` > 3.5, which occurs only near
+the camera where the rows spread over several source lines. With the example
+camera and a table spaced evenly in ``Z`` from 28.5 m to 5 m, a shared row at
+28.5 m lies 0.125 source rows from its neighbour and a pair row at 7.6 m lies
+1.76 source rows from its neighbour.
 
 The testbench prints ``FIGURE row_cycles N``. ``N`` is the longest interval,
 in cycles, between the transfers of the records of one painted line in two
@@ -778,7 +819,7 @@ point port.
   register.
 * While a trailer waits, every record is dropped and counted for its own
   frame, and the waiting trailer is written as soon as ``free`` >= 1.
-* A trailer that finds another waiting merges into it: counts are added
+* A trailer that finds another waiting merges into it. Counts are added
   (saturating), ``merged`` becomes the waiting value plus one plus the new
   trailer's own ``merged``, the flags are ORed, and the frame number stays
   the waiting one's.
@@ -820,21 +861,21 @@ active low, and two copies are made by ``lmd_reset_sync``:
 With ``test_mode`` high both copies follow ``rst_n`` directly. ``rst_n`` must
 stay low for at least four rising edges, so that both copies assert.
 
-Release. Let ``E1`` be the first rising edge at which ``rst_n`` is sampled
-high. Both copies rise after ``E2``. Beats sampled at ``E2`` and before are
-ignored. The beat at ``E3`` is the first accepted, and the receiver then
-discards beats until ``pix_sof``, so a ``pix_sof`` at ``E3`` starts frame 0.
-``pt_valid`` is 0 from ``E3`` until the first record or trailer reaches the
-output stage, and ``pt_ready`` may take any value.
-
-Assertion. ``rst_sync_n`` clears every unit except the output FIFO as soon as
-``rst_n`` falls. The output FIFO keeps running until ``srst_n`` asserts after
+When ``rst_n`` falls, ``rst_sync_n`` clears every unit except the output
+FIFO at once. The output FIFO keeps running until ``srst_n`` asserts after
 the second rising edge that samples ``rst_n`` low, and clears at the third.
 An offered record is therefore either transferred whole at one of those
 edges or withdrawn at an edge, and the port changes only at rising edges. A
 write into the FIFO torn by the asynchronous clear of the extraction unit can
-never be offered: an entry reaches the output stage no sooner than two edges
-after its write, by which time ``srst_n`` has cleared the FIFO.
+never be offered, because an entry reaches the output stage no sooner than
+two edges after its write, by which time ``srst_n`` has cleared the FIFO.
+
+For the release, let ``E1`` be the first rising edge at which ``rst_n`` is
+sampled high. Both copies rise after ``E2``. Beats sampled at ``E2`` and
+before are ignored. The beat at ``E3`` is the first accepted, and the
+receiver then discards beats until ``pix_sof``, so a ``pix_sof`` at ``E3``
+starts frame 0. ``pt_valid`` is 0 from ``E3`` until the first record or
+trailer reaches the output stage, and ``pt_ready`` may take any value.
 
 Reset clears the flags (``camera_valid``, ``table_complete``, ``bg_valid``),
 the configuration sets, the frame number and all counts. It does not clear
@@ -863,10 +904,10 @@ There is one clock, ``clk`` (SDC clock ``core_clk``).
      - 1, 1
      - scan shift, ``rst_n`` held high
 
-Every flop is a scan flop (sg13g2_sdfrbp_1), in eight chains of about 611
-flops (4,888 in all) from ``scan_in[n]`` to ``scan_out[n]``. The flops are swapped in after
-the floorplan and stitched by location after a first global placement. In RTL
-``scan_out`` is tied to 0.
+Every flop is a scan flop (sg13g2_sdfrbp_1), in eight chains of 610 to 613
+flops (4,888 in all) from ``scan_in[n]`` to ``scan_out[n]``. The flops are
+swapped in after the floorplan and stitched by location after a first global
+placement. In RTL ``scan_out`` is tied to 0.
 
 Clock gates are ``lmd_clock_gate`` cells (sg13g2_slgcp_1) with ``SCE`` on
 ``scan_en``, one for each lane, one for the ridge filter, one for row setup
@@ -895,7 +936,8 @@ The budgets below are for ``func`` at the slow corner (1.08 V, 125 C) with
      - 4.2 ns, no logic
    * - ``pt_valid``, ``pt_data`` from flops
      - 7.407 - 4.81 - 0.2
-     - 2.4 ns for insertion delay and clock-to-output
+     - 2.4 ns for clock-to-output, the wire to the pin and the register's
+       offset from the mean clock arrival
    * - ``pt_ready`` to output stage load
      - 7.407 - 4.81 - 0.2 - 0.3 (setup)
      - 2.1 ns for buffering and a mux select
@@ -908,9 +950,18 @@ The read path has no logic between ``B_DOUT`` (5.25 to 5.55 ns after
 ``B_CLK``) and its capture register, which stands at the macro's pin edge.
 The tree may clock the banks up to 0.4 ns before the capture registers, since
 the macros' address and enable inputs need little setup, and never after
-them. Each captured window bit drives eight tap selections and a scan input,
+them. As built, it clocks each bank 0.16 to 0.28 ns after its own capture
+registers, which the tree builder does not balance against. The read path
+still keeps +1.09 ns of setup (run record 07), so the layout was left as it
+is. Each captured window bit drives eight tap selections and a scan input,
 nine loads against a fanout limit of eight, so these nets are buffered or the
 chain is taken from ``Q_N``.
+
+The budgets count from the clock's mean arrival at the registers, as the
+constraints set the port delays, so insertion delay is charged only where it
+differs from the mean. The row-table read (``A_DOUT`` to ``entry_q``) has
+the same form as the line-buffer read, and it is the worst setup path of the
+routed layout (see `Results`_).
 
 Floorplan
 =========
@@ -918,8 +969,9 @@ Floorplan
 Outline
 -------
 
-The outline is a 3:2 rectangle whose core is at 52% utilization: standard
-cells with scan flops and tie cells plus the macros, over the core area.
+The outline is a 3:2 rectangle whose core is at 52% utilization. The
+utilization counts the standard cells, with scan flops and tie cells, and the
+macros over the core area.
 
 .. list-table::
    :header-rows: 1
@@ -951,9 +1003,12 @@ add 16.3 um2 each over their plain twins, so the cells with scan flops and
 tie cells come to 548,584 um2. The floorplan script derives the outline from
 the netlist it reads: (548,584 + 1,248,004) / 0.52 = 3,454,977 um2 of core,
 which a 3:2 die with a 20 um core margin reaches at 2,330.40 x 1,553.58 um
-(rounded up to the row and site grid). The core is 2,290.40 x 1,513.58 um,
-and the placed layout of the first full run starts at 52.0% and ends at
-53.8% after buffering.
+(rounded up to the row and site grid). The height solves
+(1.5 h - 40)(h - 40) = 3,454,977 at h = 1,551.0 um and rounds up to a
+multiple of the 3.78 um row (411 x 3.78 = 1,553.58), and the width is 1.5 h
+rounded up to the 0.48 um site. The core is 2,290.40 x 1,513.58 um, and its
+rows cover 2,290.08 x 1,508.22 um (3,453,944 um2), against which the
+floorplan check measures 52.0% at the floorplan and 53.7% after placement.
 
 The RTL is ready to freeze at commit 45e9530, and this outline freezes with
 it.
@@ -984,13 +1039,52 @@ Placement
   port on the east edge at the FIFO channel, and clock, reset, test and scan
   pins on the south edge under the stack.
 
+The floorplan script places the macros 10 um from the core edge. The stack
+and the macros around it then take these sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - Item
+     - Derivation (um)
+     - Size (um)
+   * - Line-buffer stack, height
+     - 2 x (2 x 136.97 + 100) + 40
+     - 787.88
+   * - Line-buffer stack, width
+     - 2 x 702.83 + 20
+     - 1,425.66
+   * - FIFO pair with its channel
+     - 2 x 136.97 + 100
+     - 373.94
+   * - Stack base above the core edge
+     - 10 + 373.94 + 20
+     - 403.94
+   * - Row table's lower edge above the stack
+     - 1,513.58 - 10 - 118.78 - 403.94 - 787.88
+     - 192.98
+   * - Background pair with its channel
+     - 2 x 118.78 + 80
+     - 317.56
+   * - Stack's east edge to the background pair
+     - 2,290.40 - 10 - 784.48 - 60 - 1,425.66
+     - 10.26
+
+The gaps between the pairs and between the columns are blocked for cells and
+carry wires only, since a cell there can reach a channel only over the
+macros. The lower background macro ends 5.8 um below the top of the stack
+and 10.26 um east of it, so little more than the two halos lies between
+them.
+
 The reset and the scan enable are driven by balanced trees of eight loads a
 buffer, built after the first placement. Every port has a buffer.
 
 Macros are placed by a script that finds them by cell name, in R0 or MX only,
 with 4 um halos. The CI floorplan check holds the placed layout to the
 outline, utilization, keep-outs, pin sides, macro orientation, the facing
-pairs, the scan chains and the layers, and reports utilization by region.
+pairs with channels of 80 to 100 um, the scan chains and the layers, and
+reports utilization by region, which must stay under 60%.
 
 Routing and power
 -----------------
@@ -999,7 +1093,61 @@ The macros block Metal1 to Metal4, so signals cross them on Metal5 and
 TopMetal1 only. Signal routing stops at TopMetal1, and TopMetal2 is left to
 the chip. The power grid has Metal1 rails, Metal5 stripes that cross every
 macro's Metal4 supply pins, and TopMetal1 straps that are the block's supply
-pins. Static IR drop stays within 3% per rail.
+pins. Static IR drop stays within 3% per rail. The drops of the block and
+the chip add, so the block's own share is stated in the integration notes,
+section Power.
+
+Results
+=======
+
+These runs confirm the sizes and margins derived above. Runs are numbered as
+in the table of runs, and testbench runs are named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 30 24
+
+   * - Item
+     - Derived
+     - Measured
+     - Run
+   * - Logic size
+     - about 32,000 cells planned
+     - 25,604 logic cells, 4,888 flops
+     - run 01, sign-off check size in run 05
+   * - Outline
+     - 2,330.40 x 1,553.58 um at 52%
+     - 52.0% at the floorplan, 53.7% placed, 55.2% routed
+     - floorplan check, sign-off check goals in run 05
+   * - Line-buffer channels
+     - 100 um, fenced
+     - no global-routing overflow, no router violation, placed regions at
+       20.3%, 35.3% and 30.9%
+     - runs 03 to 05, floorplan check
+   * - SRAM read and register paths, slow corner
+     - 1.13 ns and 0.85 ns left
+     - worst setup slack +0.486 ns (row-table ``A_DOUT`` to ``entry_q``)
+     - sign-off check slack in run 05
+   * - ``pt_valid``, ``pt_data``, slow corner
+     - 2.4 ns
+     - output setup slack +1.442 ns
+     - sign-off check slack in run 05
+   * - Port registers about the mean arrival
+     - no budget of their own
+     - 0.151 ns at the slow corner (limit 0.5 ns)
+     - sign-off check clocks in run 05
+   * - Row setup
+     - 28 cycles (limit 32)
+     - no interval below 27 cycles from read to ``row_go``
+     - assertion in ``lmd_row_setup``, every bench run of run 05
+   * - Throughput (``row_cycles``)
+     - 128 a row, 250 at most
+     - 129
+     - +test=workload, sign-off check goals in runs 05 and 06
+   * - Static IR drop
+     - 3% per rail
+     - 0.264% (``VSS``)
+     - sign-off check ir in run 05
 
 Checking against the model
 ==========================

@@ -77,3 +77,13 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 660,977
+   * - 08
+     - Revision B ECO on sign-off's RC corners, long nets kept from the
+       repair with stronger drivers (sign-off)
+     - GDS
+     - +0.487
+     - 0.00
+     - +0.043
+     - 0
+     - 0
+     - 663,294
