@@ -86,10 +86,13 @@ ci:
 ci-flow: place floorplan-check early
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_OUT)/4_place.v
 
-# Every level, from a clean checkout to GDS, then the sign-off command
-signoff: gds eco-b
-	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd
-	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b
+# Every level, from a clean checkout to GDS and the views, then the sign-off
+# command on both revisions and the project's own checks. SIGNOFF_FLAGS can
+# add --record.
+SIGNOFF_FLAGS ?=
+signoff: gds eco-b views
+	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd $(SIGNOFF_FLAGS)
+	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 # The project's own checks of what the sign-off command does not measure
@@ -98,10 +101,15 @@ project-checks: floorplan-check
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_B)/8_final.v SCAN_ORDER=$(FLOW_OUT)/scan_chains.txt
 	$(MAKE) xcheck
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_OUT)/8_final.v XCHECK_PLUSARGS=+stitched
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_B)/8_final.v XCHECK_PLUSARGS=+stitched
+	@mkdir -p $(BUILD)/reports
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_B)/8_final.odb SLEW_REVISION=B \
+	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_b SLEW_REPORT=$(BUILD)/reports/slew_nets_b.txt \
+	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_b.log,scripts/slew_nets.tcl)
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_OUT)/8_final.def
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_B)/8_final.def
 	openroad -exit -no_splash -python scripts/eco_record.py $(FLOW_OUT)/8_final.def $(FLOW_B)/8_final.def \
-	    $(BUILD)/signoff/lmd/report.json $(BUILD)/signoff/lmd_b/report.json
+	    $(BUILD)/signoff/lmd/report.json $(BUILD)/signoff/lmd_b/report.json $(BUILD)/reports/eco_record.rst
 	$(MAKE) clock-skew
 	$(MAKE) revision-equivalence
 
