@@ -56,7 +56,10 @@
       "+test=limits",
       "+test=near_rows",
       "+test=row_edges",
-      "+test=frame_cancel"
+      "+test=frame_cancel",
+      "+test=finishing_row",
+      "+test=same_cycle",
+      "+test=queue_carry"
     ]
   },
   "spec": "doc/plan.rst",

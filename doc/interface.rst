@@ -252,6 +252,112 @@ State that is not a field:
      - none
      - keep their contents through reset
 
+Row timing
+==========
+
+The specification bounds the row schedule. Within those bounds the block's
+schedule is exact, and this section gives it so that you can predict every
+outcome that depends on time. Cycle ``n`` is the clock cycle whose inputs are
+sampled at rising edge ``n``, so a beat in cycle ``n`` is the beat sampled at
+that edge. A row's go ``G`` is the cycle of its first fetch. Its fetches take
+cycles ``G`` to ``G`` + ``N`` - 1, with ``N`` = 128, 256 or 512 in shared,
+pair and single mode, including single-mode columns that lie outside the
+picture.
+
+Schedule
+--------
+
+Row setup takes the rows in order, one at a time. It takes a row at its turn
+``T``, at the earliest in the cycle below, and not before the fetch engine has
+28 fetches or fewer left, which is cycle ``G`` + ``N`` - 29 of the row it
+fetches, or the cycle after a cut of that row. It decides the row in cycle
+``T`` + 27, and a row that goes has ``G`` = ``T`` + 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Row
+     - Earliest turn
+   * - First row of a frame whose ``pix_sof`` beat is in cycle ``S``
+     - ``S`` + 3
+   * - After a row that went in ``G``
+     - ``G``
+   * - After a row skipped or late in its decision in cycle ``d``
+     - ``d`` + 1
+   * - Row that waits for line ``y`` + 1, whose last beat is in cycle ``E``
+     - ``E`` + 2
+
+The decision in cycle ``d`` = ``G`` - 2 takes the first of these that holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Condition
+     - Outcome
+   * - The entry fails a static check
+     - skipped
+   * - The first beat of line ``y`` + 3 is in cycle ``G`` - 3 or earlier
+     - late
+   * - The last beat of line ``y`` + 1 is in cycle ``G`` - 3 or earlier
+     - goes in ``G``
+   * - Otherwise
+     - waits for line ``y`` + 1
+
+A row that waits with the fetch engine free therefore goes 31 cycles after the
+last beat of its line ``y`` + 1, and the rows of one source pair go back to
+back, each in the cycle after the previous row's last fetch. Row setup never
+waits for the fetch engine after its decision.
+
+Cancels
+-------
+
+A cancel acts in one cycle ``X``. The ``pix_sof`` beat in cycle ``S`` cancels
+in ``X`` = ``S`` + 1. The first beat of line ``y`` + 4 of the row that is
+fetching, in cycle ``B``, cuts that row in ``X`` = ``B`` + 1, or in ``G`` if
+the line started before the go, provided that ``X`` lies in the row's fetch
+cycles. In cycle ``X`` every row that went before ``X`` and has not ended
+before ``X`` is cancelled. A row decided in ``X`` - 1, whose go would be
+``X`` + 1, is refused and counts as cancelled too. At ``pix_sof`` a row whose
+decision falls in ``X`` or later is abandoned.
+
+Row end
+-------
+
+Group ``g`` of a row is complete in cycle ``G`` + (``g`` + 1) ``s`` - 1, with
+``s`` = 1, 2 or 4 in shared, pair and single mode, and enters the ridge
+filter 8 cycles later. The filter's delay line holds six groups. It moves on
+in every cycle in which a group enters, and also in every other cycle while
+its newest group is the last group of a row. The seventh move takes a group
+out, and the threshold unit passes it on 6 cycles later. Extraction handles a
+group in the cycle in which the next group of its row is passed on, and the
+row's last group in the cycle after it is passed on. The records of a handled
+group are pushed into the extraction queue in the next cycle.
+
+The queue's head leaves in every cycle. The first entry of a push in cycle
+``u`` reaches the head in ``u`` + 1 and the second in ``u`` + 2. If the push
+in ``u`` - 1 left two entries, one of them is still held, so the first entry
+of the push in ``u`` reaches the head in ``u`` + 2 and its second record is
+dropped and counted. The row's end travels with its last record, or takes an
+entry of its own when the row's last group ends no reported run. The row ends
+in the cycle in which its end leaves the head. While ``pt_ready`` is high, a
+record that leaves the head in cycle ``h`` is transferred at the point port
+in cycle ``h`` + 5.
+
+So a row with no row going within six cycles after its last fetch ``L``
+passes its last six groups on in consecutive cycles and ends in ``L`` + 23,
+or ``L`` + 24 when an entry is held at its last group. When the next row
+goes in ``L`` + 1, the tail moves with that row's groups and the row ends 0,
+4 or 6 cycles later for a next row in shared, pair or single mode. Note that
+the tail of a pair or single-mode row is then handled in consecutive cycles
+too, so the queue can drop a record there with ``pt_ready`` held high.
+
+The queue carries an entry from one row into the next only when the next
+row's first push is in the cycle after the previous row's last push and that
+push left two entries. This happens between shared-mode rows that go back to
+back. After any other gap the next row starts with the queue empty.
+
 Requests that meet
 ==================
 
@@ -269,12 +375,13 @@ in the same cycle or in an order that matters, and gives the outcome.
      - Line ``r`` writes slot ``r`` mod 4. Lines ``y`` + 2 and ``y`` + 3 use
        the other two slots, so a read and a write in one cycle meet on one
        bank only at different addresses, which the two-port macro allows.
-       Line ``y`` + 4 cannot start during the row's fetches without a short
-       line, because the row goes only before line ``y`` + 3 starts. If a
-       short line lets line ``y`` + 4 start while the row fetches, every row
-       in progress is cancelled at that line's first beat, before its first
-       write, so a read and a write never meet on one address and a row never
-       reads a word of a newer line.
+       Line ``y`` + 4 can start during the row's fetches after a short line,
+       and in single mode, where the row fetches for 512 cycles, also after
+       full lines, for example when line ``y`` + 3 starts in ``G`` - 2 and
+       line ``y`` + 4 follows it after 32 idle cycles or fewer. Every row in progress is then cancelled at that line's first
+       beat, before its first write (see `Cancels`_), so a read and a write
+       never meet on one address and a row never reads a word of a newer
+       line.
    * - Line-buffer write of a new frame's line 0 against a row in progress
      - The accepted ``pix_sof`` cancels every row in progress before the
        beat is written. No read of the old frame follows it.
@@ -329,20 +436,37 @@ in the same cycle or in an order that matters, and gives the outcome.
        even in the cycle before, takes effect at that ``pix_sof``. A packet
        cut by ``pix_sof`` is rejected and counted in the frame that ends.
    * - ``pix_sof`` against a row in progress
-     - Every row between its go and its end (last group out of the
-       extraction unit, background word written) is cancelled. Its fetches
-       stop, its records not yet in the FIFO are discarded, its background
-       word is not written, and it counts as skipped in the ended frame's
-       trailer. A row whose go falls in the cycle of the
-       accepted ``pix_sof`` is cancelled the same way.
+     - Every row between its go and its end (its end out of the extraction
+       queue, background word written) is cancelled, also one that has
+       issued its last fetch. Its fetches stop, its records that have not
+       left the extraction queue are discarded, its background word is not
+       written, and it counts as skipped in the ended frame's trailer. With
+       the ``pix_sof`` beat in cycle ``S``, a row that ends in ``S`` is
+       processed and one that ends in ``S`` + 1 or later is cancelled.
+   * - ``pix_sof`` against a row's go
+     - A row that goes in ``S`` + 2 or earlier is cancelled as above, since
+       its decision falls in ``S`` or earlier. A row that would go in
+       ``S`` + 3 or later is abandoned.
+   * - Line ``y`` + 4 against a row that has issued its last fetch
+     - The row is cancelled with the fetching row that the line cuts in
+       ``X``, if it ends in ``X`` or later, and is processed if it ends in
+       ``X`` - 1 or earlier. A line ``y`` + 4 that starts while no row
+       fetches cancels nothing.
    * - ``pix_sof`` against rows not yet gone
      - They are abandoned, not counted and not written.
    * - ``pix_sof`` against a waiting trailer
      - The new trailer merges into the waiting one.
    * - ``pix_sof`` while a row waits for line ``y`` + 1
      - The row is abandoned, as above.
-   * - Row go against the start of line ``y`` + 3 in one cycle
-     - The row is late and is skipped.
+   * - Row go against the start of line ``y`` + 3
+     - The row is late and is skipped when the line's first beat is in
+       cycle ``G`` - 3 or earlier. When it is in ``G`` - 2 or later, also in
+       ``G`` itself, the row goes.
+   * - Extraction-queue entry held from the row before
+     - The row's first push finds it held only in the case given in `Row
+       end`_. Its first record then reaches the head a cycle later, and a
+       group of the row that ends two runs while the entry is still held
+       loses its second record.
    * - ``rst_n`` falling against an offered record
      - The record is transferred whole at an edge or withdrawn at an edge, as
        in `Reset at the ports`_.

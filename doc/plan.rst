@@ -472,10 +472,14 @@ Late rows
 ---------
 
 A statically valid row is skipped as late when source line ``y`` + 3 has
-started at or before the cycle of its go, or starts while the row waits. It
-counts as skipped and as an overrun. A row that passes this check is never
-overwritten by line ``y`` + 4 while the stream has no short lines, because
-line ``y`` + 4 starts at least 481 cycles after the go. In single mode column
+started by three cycles before its go, or starts while the row waits. It
+counts as skipped and as an overrun. The exact boundary, three cycles before
+the first fetch, is given with the rest of the schedule in the interface
+specification, section Row timing. A row that passes this check is not
+overwritten by line ``y`` + 4 as long as that line starts at least 481
+cycles after the go. A single-mode row whose line ``y`` + 3 starts two
+cycles before its go, followed by a line ``y`` + 4 after 32 idle cycles or
+fewer, is cut even without short lines. In single mode column
 ``c`` is issued ``c`` cycles after the go and reads source column
 ``x_c + (c - 256) step`` or beyond, which passes 1,919 by column 448, and in
 the other modes a row fetches for at most 256 cycles.
@@ -747,7 +751,10 @@ the start of a shared-mode row.
 One entry is still held at the start of a cycle when the cycle before put two
 entries into an empty queue or one entry behind a held one. The queue
 therefore drops only the later record of a group that ends two runs while an
-entry is held, and it never drops in pair or single mode. Such groups are
+entry is held. In pair and single mode this can happen only at the end of a
+row, where the ridge filter flushes the last groups in consecutive cycles
+(a pair-mode row of width 2 dropped one record with ``pt_ready`` high in a
+trial run, and the reference model gives the same drop). Such groups are
 rare on a road picture, but with ``t_c`` and ``t_b`` at 0 on a noisy picture
 about one row in ten loses a record even with ``pt_ready`` held high.
 

@@ -22,12 +22,21 @@ package lmd_model_pkg;
 
     localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-    // Schedule bounds in cycles
-    localparam int GO_AFTER_LINE_MIN = 1;
+    // Schedule bounds of the specification, by which the runs pace their lines
     localparam int GO_AFTER_LINE_MAX = 40;
     localparam int SKIP_SETUP_MAX    = 32;
-    localparam int WRITE_BACK_MAX    = 160;
-    localparam int STOP_MAX          = 32;
+
+    // Row timing in cycles, where a beat sampled at rising edge n is in cycle n
+    localparam int FIRST_TURN      = 3;
+    localparam int SETUP_CYCLES    = 27;
+    localparam int DECIDE_TO_GO    = 2;
+    localparam int LAUNCH_LEAD     = 28;
+    localparam int WAIT_TO_TURN    = 2;
+    localparam int FETCH_TO_FILTER = 8;
+    localparam int FILTER_SLOTS    = 6;
+    localparam int FILTER_TO_MARK  = 6;
+    localparam int HEAD_TO_PORT    = 5;
+    localparam int GROUPS          = COLUMNS / 4;
 
     // Row outcomes
     localparam int OUT_PROCESS = 1;
@@ -246,13 +255,20 @@ package lmd_model_pkg;
         bit known;
     endclass
 
-    // Record list of one row under one background candidate. The sent lists
-    // leave out the extraction queue's drops, from a start with the queue empty
-    // (0) or with one entry still held (1).
+    // Records of one row in order
     class record_list;
         bit [63:0] words[$];
-        bit [63:0] sent[2][$];
-        bit        held_after[2];
+    endclass
+
+    // Records that one row passes through the extraction queue
+    class queue_result;
+        bit [63:0] sent[$];
+        longint    sent_head[$];
+        int        drops;
+        longint    finish;
+        bit        carried;
+        bit        held;
+        longint    last_push;
     endclass
 
     // Expected output of one row
@@ -262,66 +278,53 @@ package lmd_model_pkg;
         int mode;
         int outcomes;
         bit unchecked;
-        bit queue_start[2];
-        record_list alternatives[$];
 
-        function bit may_be_full();
-            return (outcomes & OUT_PROCESS) != 0;
-        endfunction
+        // Records that leave the extraction queue for the FIFO, with the cycle of each, and
+        // the count of records that the frame's trailer accounts for (sent and dropped)
+        bit [63:0] all[$];
+        bit [63:0] sent[$];
+        longint    sent_head[$];
+        int        counted;
+        int        queue_drops;
 
-        function bit may_be_prefix();
-            return (outcomes & (OUT_CANCEL | OUT_CUT)) != 0;
-        endfunction
+        // Schedule, NEVER where the row has no such event
+        longint decide;
+        longint go;
+        longint last_fetch;
+        longint third;
+        longint cut;
+        longint stop;
+        longint finish;
+        bit     held_before;
+        bit     carried;
+        bit     carry_matters;
 
-        function bit may_be_empty();
-            return (outcomes & ~OUT_PROCESS) != 0;
+        function new(int index);
+            row = index;
+            source_row = -1;
+            mode = 0;
+            outcomes = 0;
+            unchecked = 0;
+            counted = 0;
+            queue_drops = 0;
+            decide = NEVER;
+            go = NEVER;
+            last_fetch = NEVER;
+            third = NEVER;
+            cut = NEVER;
+            stop = NEVER;
+            finish = NEVER;
+            held_before = 0;
+            carried = 0;
+            carry_matters = 0;
         endfunction
 
         function int min_records();
-            int result;
-            if (unchecked || may_be_empty())
-                return 0;
-            result = 1 << 30;
-            foreach (alternatives[a])
-                if (alternatives[a].words.size() < result)
-                    result = alternatives[a].words.size();
-            return (alternatives.size() == 0) ? 0 : result;
+            return unchecked ? 0 : counted;
         endfunction
 
         function int max_records();
-            int result;
-            if (unchecked)
-                return 1 << 20;
-            result = 0;
-            if (outcomes & (OUT_PROCESS | OUT_CANCEL | OUT_CUT))
-                foreach (alternatives[a])
-                    if (alternatives[a].words.size() > result)
-                        result = alternatives[a].words.size();
-            return result;
-        endfunction
-
-        // Most records that the extraction queue can drop in this row
-        function int queue_drops_max();
-            int result;
-            if (unchecked)
-                return (mode == MODE_SHARED) ? COLUMNS / 4 : 0;
-            result = 0;
-            foreach (alternatives[a])
-                for (int start = 0; start < 2; start++)
-                    if (queue_start[start] && alternatives[a].words.size() - alternatives[a].sent[start].size() > result)
-                        result = alternatives[a].words.size() - alternatives[a].sent[start].size();
-            return result;
-        endfunction
-
-        // Whether the queue may hold the given number of entries after the row's last group
-        function bit may_hold_after(bit held);
-            if (unchecked || alternatives.size() == 0)
-                return 1;
-            foreach (alternatives[a])
-                for (int start = 0; start < 2; start++)
-                    if (queue_start[start] && alternatives[a].held_after[start] == held)
-                        return 1;
-            return 0;
+            return unchecked ? (1 << 20) : counted;
         endfunction
     endclass
 
@@ -333,10 +336,10 @@ package lmd_model_pkg;
         bit  bg_default;
         int  stream_errors;
         int  rejected;
-        int  skipped_min;
-        int  skipped_max;
-        int  overruns_min;
-        int  overruns_max;
+        int  skipped;
+        int  overruns;
+        longint sof_cycle;
+        longint stop;
         row_expect rows[ROWS];
 
         function int min_records();
@@ -357,12 +360,12 @@ package lmd_model_pkg;
             return total;
         endfunction
 
-        function int queue_drops_max();
+        function int queue_drops();
             int total;
             total = 0;
             foreach (rows[i])
-                if (rows[i] != null && (rows[i].outcomes & (OUT_PROCESS | OUT_CANCEL | OUT_CUT)))
-                    total += rows[i].queue_drops_max();
+                if (rows[i] != null)
+                    total += rows[i].unchecked ? GROUPS : rows[i].queue_drops;
             return total;
         endfunction
     endclass
@@ -383,9 +386,8 @@ package lmd_model_pkg;
         bit [LINE_WORDS-1:0] line_known[int];
         int         stream_errors;
         int         rejected;
-        longint     rows_done_min;
-        longint     rows_done_max;
-        longint     rows_finished_max;
+        longint     rows_done;
+        longint     rows_finished;
 
         function new(int lines);
             line_start = new[lines + 4];
@@ -394,9 +396,8 @@ package lmd_model_pkg;
                 line_start[i] = NEVER;
                 line_done[i] = NEVER;
             end
-            rows_done_min = NEVER;
-            rows_done_max = NEVER;
-            rows_finished_max = NEVER;
+            rows_done = NEVER;
+            rows_finished = NEVER;
         endfunction
     endclass
 
@@ -525,44 +526,143 @@ package lmd_model_pkg;
         return result;
     endfunction
 
-    // Extraction queue of two entries, one record leaving each cycle. Groups are
-    // handled in consecutive cycles in shared mode and every second or fourth
-    // cycle otherwise, the row's last group one cycle after the one before it.
-    function automatic void pass_queue(record_list list, int mode);
-        int ends[COLUMNS / 4];
-        int spacing;
-        int entries;
-        int held;
-        int index;
-        int group;
+    // The filter's delay line holds six groups. It shifts when a group arrives, and in
+    // every other cycle while its newest group is the last of a row, so a row's tail
+    // leaves one group a cycle until the next row's first group arrives and then moves
+    // with that row's groups. A cancel empties it.
+    class filter_line;
+        longint cancels[$];
+        int     next_cancel;
+        longint now;
+        int     slot_row[FILTER_SLOTS];
+        int     slot_group[FILTER_SLOTS];
+        longint marked[][GROUPS];
 
-        foreach (ends[g])
-            ends[g] = 0;
-        foreach (list.words[k])
-            ends[int'(list.words[k][35:27]) >> 2]++;
-        spacing = (mode == MODE_SHARED) ? 1 : (mode == MODE_PAIR) ? 2 : 4;
+        function new(int rows, longint start, longint cancel_cycles[$]);
+            marked = new[rows];
+            foreach (marked[n])
+                foreach (marked[n][g])
+                    marked[n][g] = NEVER;
+            cancels = cancel_cycles;
+            cancels.sort();
+            next_cancel = 0;
+            while (next_cancel < cancels.size() && cancels[next_cancel] <= start)
+                next_cancel++;
+            now = start;
+            clear();
+        endfunction
 
-        for (int start = 0; start < 2; start++) begin
-            list.sent[start].delete();
-            held = start;
-            index = 0;
-            for (group = 0; group < COLUMNS / 4; group++) begin
-                if (group > 0 && group < COLUMNS / 4 - 1 && spacing > 1)
-                    held = 0;
-                entries = ends[group];
-                if (group == COLUMNS / 4 - 1 && entries == 0)
-                    entries = 1;
-
-                // Drop a record that finds both entries taken
-                for (int k = 0; k < ends[group]; k++) begin
-                    if (held + k < 2)
-                        list.sent[start].push_back(list.words[index]);
-                    index++;
-                end
-                held = (held + entries >= 2) ? 1 : 0;
+        function void clear();
+            foreach (slot_row[s]) begin
+                slot_row[s] = -1;
+                slot_group[s] = 0;
             end
-            list.held_after[start] = held;
+        endfunction
+
+        function bit newest_is_last();
+            foreach (slot_row[s])
+                if (slot_row[s] >= 0)
+                    return slot_group[s] == GROUPS - 1;
+            return 0;
+        endfunction
+
+        // Move every slot on, the oldest group out towards the threshold unit
+        function void shift(longint cycle, int row, int group);
+            if (slot_row[FILTER_SLOTS - 1] >= 0)
+                marked[slot_row[FILTER_SLOTS - 1]][slot_group[FILTER_SLOTS - 1]] = cycle + FILTER_TO_MARK;
+            for (int s = FILTER_SLOTS - 1; s > 0; s--) begin
+                slot_row[s] = slot_row[s - 1];
+                slot_group[s] = slot_group[s - 1];
+            end
+            slot_row[0] = row;
+            slot_group[0] = group;
+        endfunction
+
+        function void run_to(longint last);
+            while (now < last) begin
+                if (next_cancel < cancels.size() && cancels[next_cancel] == now + 1) begin
+                    clear();
+                    next_cancel++;
+                    now++;
+                end else if (newest_is_last()) begin
+                    shift(now + 1, -1, 0);
+                    now++;
+                end else if (next_cancel < cancels.size() && cancels[next_cancel] <= last) begin
+                    clear();
+                    now = cancels[next_cancel];
+                    next_cancel++;
+                end else begin
+                    now = last;
+                end
+            end
+        endfunction
+
+        function void arrive(longint cycle, int row, int group);
+            run_to(cycle - 1);
+            shift(cycle, row, group);
+            now = cycle;
+        endfunction
+    endclass
+
+    // Pass one row's records through the extraction queue of two entries. Each push
+    // gives the cycle after its group was handled, its records (0 to 2) and whether
+    // it carries the row's end. The head leaves every cycle, so an entry is still held
+    // only in the cycle right after a push that left two entries.
+    function automatic queue_result queue_row(bit [63:0] words[$], longint push_cycle[$], int push_count[$],
+                                              bit push_end[$], bit held_in, longint last_in, longint kill);
+        queue_result result;
+        bit held;
+        bit held_now;
+        longint last;
+        longint head[2];
+        longint end_head;
+        int used;
+        int index;
+        bit first;
+
+        result = new();
+        result.finish = NEVER;
+        result.carried = 0;
+        result.drops = 0;
+        held = held_in;
+        last = last_in;
+        index = 0;
+        first = 1;
+        foreach (push_cycle[j]) begin
+            used = (push_count[j] == 2) ? 2 : ((push_count[j] == 1 || push_end[j]) ? 1 : 0);
+            if (used == 0)
+                continue;
+            held_now = held && last == push_cycle[j] - 1;
+            if (first)
+                result.carried = held_now;
+            first = 0;
+            if (held_now) begin
+                head[0] = push_cycle[j] + 2;
+                head[1] = NEVER;
+                end_head = push_cycle[j] + 2;
+                held = 1;
+            end else begin
+                head[0] = push_cycle[j] + 1;
+                head[1] = push_cycle[j] + 2;
+                end_head = (used == 2) ? push_cycle[j] + 2 : push_cycle[j] + 1;
+                held = (used == 2);
+            end
+            for (int k = 0; k < push_count[j]; k++) begin
+                if (head[k] == NEVER)
+                    result.drops++;
+                else if (head[k] < kill) begin
+                    result.sent.push_back(words[index]);
+                    result.sent_head.push_back(head[k]);
+                end
+                index++;
+            end
+            if (push_end[j] && end_head < kill)
+                result.finish = end_head;
+            last = push_cycle[j];
         end
+        result.held = held;
+        result.last_push = last;
+        return result;
     endfunction
 
     // Whole-block model, fed with every accepted beat
@@ -582,8 +682,7 @@ package lmd_model_pkg;
         line_words_t slot_words[4];
         bit [LINE_WORDS-1:0] slot_known[4];
 
-        // Background store. A row whose outcome depends on timing can leave either of
-        // two words, so every candidate is kept and the next frame is checked against each.
+        // Background store, one word a row once written
         bit [63:0] bg_words[ROWS][$];
         bit        bg_unknown[ROWS];
         bit        bg_valid;
@@ -606,7 +705,6 @@ package lmd_model_pkg;
 
         frame_state  current;
         frame_expect finished[$];
-        string       notes[$];
 
         localparam int PACKET_HEADER  = 0;
         localparam int PACKET_PAYLOAD = 1;
@@ -620,10 +718,6 @@ package lmd_model_pkg;
             foreach (bg_unknown[i])
                 bg_unknown[i] = 1;
             reset(0);
-        endfunction
-
-        function void note(string text);
-            notes.push_back(text);
         endfunction
 
         // Reset clears every register but leaves the memories alone
@@ -747,19 +841,12 @@ package lmd_model_pkg;
             end
         endfunction
 
-        // Row sequence at a blanking cycle, 1 when surely ended, 0 when surely running, -1 otherwise
-        function int rows_done_state(longint cycle);
-            if (!current.enabled)
-                return 1;
-            if (cycle > current.rows_done_max)
-                return 1;
-            if (cycle <= current.rows_done_min)
-                return 0;
-            return -1;
+        // Whether the row sequence still runs at a blanking beat
+        function bit rows_running(longint cycle);
+            return current.enabled && cycle <= current.rows_done;
         endfunction
 
         function void packet_beat(longint cycle, bit eol, bit [31:0] data);
-            int done;
             case (packet_state)
                 PACKET_HEADER: begin
                     packet_type = int'(data[23:20]);
@@ -775,11 +862,7 @@ package lmd_model_pkg;
                         return;
                     end
                     if (packet_type == TYPE_TABLE) begin
-                        done = rows_done_state(cycle);
-                        if (done < 0)
-                            note($sformatf("frame %0d: row-table header at cycle %0d lies within the bounds %0d-%0d of the row sequence's end",
-                                           current.number, cycle, current.rows_done_min, current.rows_done_max));
-                        if (done == 0) begin
+                        if (rows_running(cycle)) begin
                             current.rejected++;
                             if (!eol)
                                 packet_state = PACKET_DISCARD;
@@ -895,48 +978,53 @@ package lmd_model_pkg;
             endcase
         endfunction
 
-        // Outcome of a decision that falls somewhere in [earliest, latest]
-        function int decided_by(longint earliest, longint latest, longint cut, int outcome);
-            if (cut > latest)
-                return outcome;
-            if (cut < earliest)
-                return OUT_ABANDON;
-            return outcome | OUT_ABANDON;
-        endfunction
-
-        // Row schedule of a frame cut at the given cycle, with its records
-        function frame_expect evaluate(frame_state frame, longint cut, bit final_pass, bit report = 1);
+        // Rows of a frame that the pix_sof in the given cycle ends, with their records.
+        // The schedule follows the row timing of the interface specification exactly.
+        function frame_expect evaluate(frame_state frame, longint cut, bit final_pass);
             frame_expect result;
             row_expect row;
             row_setup_t setups[ROWS];
             int outcomes[ROWS];
-            longint free_min, free_max;
-            longint go_min, go_max;
-            longint event_min, event_max;
-            longint next_min, next_max;
-            longint ready, third, fourth;
-            longint decided_min;
+            longint decided[ROWS];
+            longint went[ROWS];
+            longint cut_at[ROWS];
+            longint thirds[ROWS];
+            int order[$];
+            longint stop;
+            longint turn;
+            longint start;
+            longint free_at;
+            longint decide;
+            longint ready;
+            longint fourth;
+            longint stop_at;
             longint finished_max;
-            longint last_go_max;
-            longint last_end_max;
-            int last_processed;
+            int fetching;
+            int length;
             bit have_previous;
             longint previous_s16;
             bit abandon_rest;
-            bit late_possible, late_certain;
-            int skips;
-            int length;
+
+            record_list lists[ROWS];
+            bit known[ROWS];
+            bit [63:0] new_bg[ROWS];
             resampled_row pixels;
-            bit [63:0] new_bg;
-            bit        new_bg_known;
-            bit        all_written_possible;
-            bit        all_written_certain;
-            int        last_went;
-            bit        last_went_sure;
-            int        follows[ROWS];
-            int        follows_row[ROWS];
-            bit        start_empty;
-            bit        start_held;
+            longint cancels[$];
+            longint kill[$];
+            filter_line filter;
+            longint push_cycle[$];
+            int push_count[$];
+            bit push_end[$];
+            int ends[GROUPS];
+            int spacing;
+            longint issue;
+            longint handled;
+            queue_result passed;
+            queue_result alone;
+            bit held;
+            longint last_push;
+            bit unknown_rest;
+            bit all_written;
 
             result = new();
             result.number = frame.number;
@@ -944,31 +1032,26 @@ package lmd_model_pkg;
             result.bg_default = frame.enabled && !frame.bg_valid;
             result.stream_errors = frame.stream_errors;
             result.rejected = frame.rejected;
+            result.sof_cycle = frame.sof_cycle;
+            stop = (cut == NEVER) ? NEVER : cut + 1;
+            result.stop = stop;
             if (!frame.enabled)
                 return result;
 
-            // Outcome of every row within the schedule bounds
-            free_min = frame.sof_cycle;
-            free_max = frame.sof_cycle;
-            decided_min = frame.sof_cycle;
-            finished_max = frame.sof_cycle;
-            skips = 0;
+            // Schedule. Row setup takes a row at its turn once the fetch engine has
+            // LAUNCH_LEAD fetches or fewer left and decides SETUP_CYCLES later.
+            turn = frame.sof_cycle + FIRST_TURN;
+            fetching = -1;
             have_previous = 0;
             previous_s16 = 0;
             abandon_rest = 0;
-            event_min = NEVER;
-            event_max = NEVER;
-            last_processed = -1;
-            last_go_max = 0;
-            last_end_max = 0;
-            last_went = -1;
-            last_went_sure = 0;
-
             for (int i = 0; i < ROWS; i++) begin
                 setups[i] = '{default: 0};
                 outcomes[i] = 0;
-                follows[i] = 0;
-                follows_row[i] = -1;
+                decided[i] = NEVER;
+                went[i] = NEVER;
+                cut_at[i] = NEVER;
+                thirds[i] = NEVER;
                 if (abandon_rest) begin
                     outcomes[i] = OUT_ABANDON;
                     continue;
@@ -977,214 +1060,244 @@ package lmd_model_pkg;
                     setups[i] = row_setup(frame.table_words[i], frame.camera, have_previous, previous_s16);
                 else
                     setups[i].skip_reason = SKIP_ENTRY;
-
-                if (setups[i].skip_reason != SKIP_NONE) begin
-                    // Skipped on its entry
-                    event_min = (free_min - SKIP_SETUP_MAX > decided_min) ? free_min - SKIP_SETUP_MAX : decided_min;
-                    event_max = free_max + SKIP_SETUP_MAX * (skips + 1);
-                    outcomes[i] = decided_by(event_min, event_max, cut, OUT_SKIP);
-                    decided_min = event_min;
-                    skips++;
-                end else begin
+                if (setups[i].skip_reason == SKIP_NONE) begin
                     have_previous = 1;
                     previous_s16 = setups[i].s16;
-                    length = setups[i].fetch_cycles;
-                    ready = frame.line_done[setups[i].y + 1];
-                    if (ready == NEVER || ready >= cut) begin
+                    if (setups[i].y + 3 < frame.camera.frame_lines)
+                        thirds[i] = frame.line_start[setups[i].y + 3];
+                end
+
+                forever begin
+                    start = turn;
+                    if (fetching >= 0) begin
+                        free_at = went[fetching] + setups[fetching].fetch_cycles - 1 - LAUNCH_LEAD;
+                        if (cut_at[fetching] != NEVER && cut_at[fetching] + 1 < free_at)
+                            free_at = cut_at[fetching] + 1;
+                        if (free_at > start)
+                            start = free_at;
+                    end
+                    decide = start + SETUP_CYCLES;
+                    decided[i] = decide;
+
+                    // A decision in the cycle of the cancel at pix_sof or later is lost
+                    if (decide >= stop) begin
                         outcomes[i] = OUT_ABANDON;
-                    end else begin
-                        go_min = (free_min > ready + GO_AFTER_LINE_MIN) ? free_min : ready + GO_AFTER_LINE_MIN;
-                        go_max = ((free_max > ready + GO_AFTER_LINE_MAX) ? free_max : ready + GO_AFTER_LINE_MAX)
-                                 + SKIP_SETUP_MAX * skips;
-                        third = (setups[i].y + 3 < frame.camera.frame_lines) ? frame.line_start[setups[i].y + 3] : NEVER;
-                        fourth = (setups[i].y + 4 < frame.camera.frame_lines) ? frame.line_start[setups[i].y + 4] : NEVER;
-                        late_certain = third <= go_min;
-                        late_possible = third <= go_max;
-                        next_min = NEVER;
-                        next_max = 0;
-                        event_min = go_min;
-                        event_max = go_max;
+                        break;
+                    end
+                    if (setups[i].skip_reason != SKIP_NONE) begin
+                        outcomes[i] = OUT_SKIP;
+                        turn = decide + 1;
+                        break;
+                    end
+                    if (thirds[i] <= decide - 1) begin
+                        outcomes[i] = OUT_LATE;
+                        turn = decide + 1;
+                        break;
+                    end
+                    ready = frame.line_done[setups[i].y + 1];
+                    if (ready <= decide - 1) begin
+                        went[i] = decide + DECIDE_TO_GO;
+                        turn = decide + 2;
 
-                        // Late at its go or while it waits
-                        if (late_possible) begin
-                            event_min = (third < go_min) ? third : go_min;
-                            outcomes[i] |= decided_by(event_min, go_max, cut, OUT_LATE);
-                            next_min = free_min;
-                            next_max = free_max;
-                        end
-
-                        // Goes, then may be cut by line y + 4 or by pix_sof
-                        if (!late_certain) begin
-                            // Groups follow the previous row's without a gap only if it goes at F
-                            if (last_went >= 0 && setups[i].mode == MODE_SHARED
-                                && ready + GO_AFTER_LINE_MIN <= free_max) begin
-                                follows[i] = last_went_sure ? 1 : 3;
-                                follows_row[i] = last_went;
-                                if (last_went_sure && skips == 0 && !late_possible && last_went == i - 1
-                                    && setups[i - 1].mode == MODE_SHARED && ready + GO_AFTER_LINE_MAX <= free_min)
-                                    follows[i] = 2;
-                            end
-                            last_went = i;
-                            last_went_sure = !late_possible;
-
-                            if (cut < go_max)
-                                outcomes[i] |= OUT_ABANDON;
-                            if (cut >= go_min) begin
-                                if (fourth <= go_min + length - 1) begin
-                                    outcomes[i] |= OUT_CUT;
-                                end else begin
-                                    if (fourth <= go_max + length - 1)
-                                        outcomes[i] |= OUT_CUT;
-                                    if (cut <= go_max + length + WRITE_BACK_MAX)
-                                        outcomes[i] |= OUT_CANCEL;
-                                    if (cut > go_min + length)
-                                        outcomes[i] |= OUT_PROCESS;
+                        // The fetch engine refuses a row offered in the cycle of a cancel
+                        if (decide + 1 == stop || (fetching >= 0 && cut_at[fetching] == decide + 1)) begin
+                            outcomes[i] = OUT_CANCEL;
+                        end else begin
+                            outcomes[i] = OUT_PROCESS;
+                            fetching = i;
+                            order.push_back(i);
+                            fourth = (setups[i].y + 4 < frame.camera.frame_lines) ? frame.line_start[setups[i].y + 4] : NEVER;
+                            if (fourth != NEVER) begin
+                                stop_at = (fourth + 1 > went[i]) ? fourth + 1 : went[i];
+                                if (stop_at <= went[i] + setups[i].fetch_cycles - 1 && stop_at < stop) begin
+                                    cut_at[i] = stop_at;
+                                    outcomes[i] = OUT_CUT;
                                 end
                             end
-
-                            // A cut by line y + 4 also cancels the row still finishing
-                            if (fourth <= go_max + length - 1 && last_processed >= 0 && fourth <= last_end_max) begin
-                                outcomes[last_processed] |= OUT_CANCEL;
-                                if (fourth <= go_min + length - 1 && fourth < last_go_max)
-                                    outcomes[last_processed] &= ~OUT_PROCESS;
-                            end
-
-                            if (fourth <= go_max + length - 1) begin
-                                next_min = (fourth < next_min) ? fourth : next_min;
-                                next_max = (fourth + STOP_MAX > next_max) ? fourth + STOP_MAX : next_max;
-                            end
-                            if (fourth > go_min + length - 1) begin
-                                next_min = (go_min + length < next_min) ? go_min + length : next_min;
-                                next_max = (go_max + length > next_max) ? go_max + length : next_max;
-                            end
-                            if (go_max + length + WRITE_BACK_MAX > finished_max)
-                                finished_max = go_max + length + WRITE_BACK_MAX;
-                            if (outcomes[i] & OUT_PROCESS) begin
-                                last_processed = i;
-                                last_go_max = go_max;
-                                last_end_max = go_max + length + WRITE_BACK_MAX;
-                            end
                         end
-
-                        free_min = next_min;
-                        free_max = next_max;
-                        decided_min = event_min;
-                        skips = late_possible ? skips + 1 : 0;
+                        break;
                     end
+
+                    // Wait for line y + 1 and take the row again
+                    if (ready == NEVER) begin
+                        outcomes[i] = OUT_ABANDON;
+                        break;
+                    end
+                    turn = ready + WAIT_TO_TURN;
                 end
                 if (outcomes[i] == OUT_ABANDON)
                     abandon_rest = 1;
             end
 
-            frame.rows_done_min = abandon_rest ? NEVER : event_min;
-            frame.rows_done_max = abandon_rest ? NEVER : event_max;
-            if (event_max != NEVER && event_max + WRITE_BACK_MAX > finished_max)
-                finished_max = event_max + WRITE_BACK_MAX;
-            frame.rows_finished_max = abandon_rest ? NEVER : finished_max;
+            // The sequence ends with the last row's decision, and the last row that
+            // went has ended well within 40 cycles of its last fetch
+            frame.rows_done = (outcomes[ROWS - 1] == OUT_ABANDON) ? NEVER : decided[ROWS - 1];
+            finished_max = (frame.rows_done == NEVER) ? NEVER : frame.rows_done + 8;
+            foreach (order[n])
+                if (finished_max != NEVER && went[order[n]] + setups[order[n]].fetch_cycles + 40 > finished_max)
+                    finished_max = went[order[n]] + setups[order[n]].fetch_cycles + 40;
+            frame.rows_finished = finished_max;
+            if (!final_pass)
+                return result;
 
-            // Counts, records and background words
-            all_written_possible = 1;
-            all_written_certain = 1;
+            // Records of the rows that the fetch engine took
             for (int i = 0; i < ROWS; i++) begin
-                row = new();
-                row.row = i;
-                row.source_row = (setups[i].skip_reason == SKIP_NONE && outcomes[i] != OUT_ABANDON) ? setups[i].y : -1;
+                row = new(i);
                 row.mode = setups[i].mode;
-                row.outcomes = outcomes[i];
+                row.decide = decided[i];
+                row.go = went[i];
+                row.third = thirds[i];
+                row.stop = stop;
                 result.rows[i] = row;
+                lists[i] = new();
+                known[i] = 1;
+                new_bg[i] = '0;
+                if (outcomes[i] != OUT_ABANDON && setups[i].skip_reason == SKIP_NONE)
+                    row.source_row = setups[i].y;
+            end
+            foreach (order[n]) begin
+                int i;
+                i = order[n];
+                row = result.rows[i];
+                row.go = went[i];
+                row.cut = cut_at[i];
+                pixels = resample(setups[i], frame.line_data[setups[i].y], frame.line_known[setups[i].y],
+                                  frame.line_data[setups[i].y + 1], frame.line_known[setups[i].y + 1]);
+                known[i] = pixels.known;
+                new_bg[i] = background_word(pixels);
+                if (!frame.bg_valid)
+                    lists[i] = extract(pixels, setups[i].width, default_word(frame.camera.bg_default),
+                                       frame.threshold, frame.number, i);
+                else if (bg_unknown[i] || bg_words[i].size() != 1)
+                    known[i] = 0;
+                else
+                    lists[i] = extract(pixels, setups[i].width, bg_words[i][0], frame.threshold, frame.number, i);
+                row.all = lists[i].words;
+            end
 
-                if ($countones(outcomes[i]) > 1 && final_pass && report)
-                    note($sformatf("frame %0d row %0d: outcome depends on timing (outcome set %02h)",
-                                   frame.number, i, outcomes[i]));
-                if (outcomes[i] & (OUT_CANCEL | OUT_CUT | OUT_LATE | OUT_SKIP)) begin
-                    result.skipped_max++;
-                    if ((outcomes[i] & (OUT_PROCESS | OUT_ABANDON)) == 0)
-                        result.skipped_min++;
+            // Cancels, each reaching the rows that went before it
+            foreach (order[n])
+                if (cut_at[order[n]] != NEVER)
+                    cancels.push_back(cut_at[order[n]]);
+            if (stop != NEVER)
+                cancels.push_back(stop);
+            foreach (order[n]) begin
+                kill.push_back(NEVER);
+                foreach (cancels[c])
+                    if (cancels[c] >= went[order[n]] && cancels[c] < kill[n])
+                        kill[n] = cancels[c];
+                result.rows[order[n]].last_fetch = went[order[n]] + setups[order[n]].fetch_cycles - 1;
+                if (cut_at[order[n]] != NEVER)
+                    result.rows[order[n]].last_fetch = cut_at[order[n]] - 1;
+            end
+
+            // Groups through the filter. The last lane of group g issues in cycle
+            // go + (g + 1) * spacing - 1.
+            filter = new(order.size(), frame.sof_cycle, cancels);
+            foreach (order[n]) begin
+                spacing = (setups[order[n]].mode == MODE_SHARED) ? 1 : (setups[order[n]].mode == MODE_PAIR) ? 2 : 4;
+                for (int g = 0; g < GROUPS; g++) begin
+                    issue = went[order[n]] + (g + 1) * spacing - 1;
+                    if (issue + FETCH_TO_FILTER >= kill[n])
+                        break;
+                    filter.arrive(issue + FETCH_TO_FILTER, n, g);
                 end
-                if (outcomes[i] & (OUT_CUT | OUT_LATE)) begin
-                    result.overruns_max++;
-                    if ((outcomes[i] & ~(OUT_CUT | OUT_LATE)) == 0)
-                        result.overruns_min++;
+            end
+            filter.run_to(filter.now + 4 * FILTER_SLOTS);
+
+            // Groups through extraction and the queue. A group is handled when the next
+            // group of its row reaches extraction, the last one in the cycle after it
+            // arrives, and its records enter the queue in the cycle after that.
+            held = 0;
+            last_push = NEVER;
+            unknown_rest = 0;
+            foreach (order[n]) begin
+                int i;
+                i = order[n];
+                row = result.rows[i];
+                if (!known[i])
+                    unknown_rest = 1;
+                if (unknown_rest) begin
+                    row.unchecked = 1;
+                    lists[i].words.delete();
                 end
-                if (outcomes[i] & (OUT_ABANDON | OUT_CANCEL | OUT_CUT))
-                    all_written_certain = 0;
-                if ((outcomes[i] & ~(OUT_ABANDON | OUT_CANCEL | OUT_CUT)) == 0)
-                    all_written_possible = 0;
-                if (!final_pass)
+                foreach (ends[g])
+                    ends[g] = 0;
+                foreach (lists[i].words[k])
+                    ends[int'(lists[i].words[k][35:27]) >> 2]++;
+                push_cycle.delete();
+                push_count.delete();
+                push_end.delete();
+                for (int g = 0; g < GROUPS; g++) begin
+                    handled = (g < GROUPS - 1) ? filter.marked[n][g + 1] : filter.marked[n][g];
+                    if (handled == NEVER)
+                        break;
+                    if (g == GROUPS - 1)
+                        handled++;
+                    if (handled + 1 >= kill[n])
+                        break;
+                    push_cycle.push_back(handled + 1);
+                    push_count.push_back(ends[g]);
+                    push_end.push_back(g == GROUPS - 1);
+                end
+                row.held_before = held;
+                passed = queue_row(lists[i].words, push_cycle, push_count, push_end, held, last_push, kill[n]);
+                row.sent = passed.sent;
+                row.sent_head = passed.sent_head;
+                row.queue_drops = passed.drops;
+                row.counted = passed.sent.size() + passed.drops;
+                row.finish = passed.finish;
+                row.carried = passed.carried;
+                if (passed.carried) begin
+                    alone = queue_row(lists[i].words, push_cycle, push_count, push_end, 0, NEVER, kill[n]);
+                    row.carry_matters = alone.sent.size() != passed.sent.size();
+                    foreach (alone.sent[k])
+                        if (k < passed.sent.size() && alone.sent[k] != passed.sent[k])
+                            row.carry_matters = 1;
+                end
+                if (push_cycle.size() > 0) begin
+                    held = passed.held && passed.finish != NEVER;
+                    last_push = passed.last_push;
+                end
+
+                // A row that is still in progress at a cancel counts as cancelled
+                if (outcomes[i] == OUT_PROCESS && passed.finish == NEVER)
+                    outcomes[i] = OUT_CANCEL;
+            end
+
+            // Counts and background words
+            all_written = 1;
+            for (int i = 0; i < ROWS; i++) begin
+                row = result.rows[i];
+                row.outcomes = outcomes[i];
+                if (outcomes[i] & (OUT_CANCEL | OUT_CUT | OUT_LATE | OUT_SKIP))
+                    result.skipped++;
+                if (outcomes[i] & (OUT_CUT | OUT_LATE))
+                    result.overruns++;
+                if (outcomes[i] & (OUT_ABANDON | OUT_CANCEL | OUT_CUT)) begin
+                    all_written = 0;
                     continue;
-
-                new_bg = '0;
-                new_bg_known = 0;
-                if (outcomes[i] & (OUT_PROCESS | OUT_CANCEL | OUT_CUT)) begin
-                    pixels = resample(setups[i], frame.line_data[setups[i].y], frame.line_known[setups[i].y],
-                                      frame.line_data[setups[i].y + 1], frame.line_known[setups[i].y + 1]);
-                    if (!pixels.known)
-                        row.unchecked = 1;
-                    new_bg = background_word(pixels);
-                    new_bg_known = pixels.known;
-
-                    // Queue state at the first group, from the row fetched just before
-                    start_empty = 1;
-                    start_held = 0;
-                    if (follows[i] == 3) begin
-                        start_held = 1;
-                    end else if (follows[i] != 0 && (outcomes[follows_row[i]] & OUT_PROCESS)) begin
-                        start_held = result.rows[follows_row[i]].may_hold_after(1);
-                        if (follows[i] == 2 && outcomes[follows_row[i]] == OUT_PROCESS)
-                            start_empty = result.rows[follows_row[i]].may_hold_after(0);
-                    end
-                    row.queue_start[0] = start_empty;
-                    row.queue_start[1] = start_held;
-                    if (!frame.bg_valid) begin
-                        row.alternatives.push_back(extract(pixels, setups[i].width, default_word(frame.camera.bg_default),
-                                                           frame.threshold, frame.number, i));
-                    end else if (bg_unknown[i]) begin
-                        row.unchecked = 1;
-                    end else begin
-                        for (int k = 0; k < bg_words[i].size(); k++)
-                            row.alternatives.push_back(extract(pixels, setups[i].width, bg_words[i][k],
-                                                               frame.threshold, frame.number, i));
-                    end
-                    foreach (row.alternatives[a])
-                        pass_queue(row.alternatives[a], setups[i].mode);
                 end
-
-                // Background word left for the next frame
-                if ((outcomes[i] & (OUT_ABANDON | OUT_CANCEL | OUT_CUT)) == 0) begin
-                    bg_words[i].delete();
-                    bg_unknown[i] = 0;
-                end
-                if (outcomes[i] & (OUT_SKIP | OUT_LATE))
-                    add_candidate(bg_words[i], default_word(frame.camera.bg_default));
-                if (outcomes[i] & OUT_PROCESS) begin
-                    if (new_bg_known)
-                        add_candidate(bg_words[i], new_bg);
+                bg_words[i].delete();
+                bg_unknown[i] = 0;
+                if (outcomes[i] == OUT_PROCESS) begin
+                    if (known[i])
+                        bg_words[i].push_back(new_bg[i]);
                     else
                         bg_unknown[i] = 1;
+                end else begin
+                    bg_words[i].push_back(default_word(frame.camera.bg_default));
                 end
             end
-
-            if (final_pass) begin
-                if (all_written_certain)
-                    bg_valid = 1;
-                else if (all_written_possible && report)
-                    note($sformatf("frame %0d: whether all 512 background words are written depends on timing",
-                                   frame.number));
-            end
+            if (all_written)
+                bg_valid = 1;
             return result;
-        endfunction
-
-        function void add_candidate(ref bit [63:0] words[$], input bit [63:0] word);
-            foreach (words[k])
-                if (words[k] == word)
-                    return;
-            words.push_back(word);
         endfunction
 
         // Close the current frame at a new pix_sof or at reset
         function void finish_frame(longint cycle, bit with_trailer);
             frame_expect result;
-            result = evaluate(current, cycle, 1, with_trailer);
+            result = evaluate(current, cycle, 1);
             result.has_trailer = with_trailer;
             result.stream_errors = current.stream_errors;
             result.rejected = current.rejected;

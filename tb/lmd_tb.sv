@@ -241,7 +241,7 @@ module lmd_tb;
     task automatic wait_rows_done();
         wait_stream();
         while (model.current != null && model.current.enabled && !model.in_lines
-               && cycle <= model.current.rows_finished_max + 64)
+               && cycle <= model.current.rows_finished + 64)
             @(posedge clk);
     endtask
 
@@ -306,8 +306,6 @@ module lmd_tb;
             close_frames();
         wait_cycles(50);
 
-        foreach (model.notes[i])
-            fail($sformatf("stimulus too close to a timing bound: %s", model.notes[i]));
         if (transfers == 0)
             fail("no word crossed the point port");
         errors += board.errors;
@@ -378,6 +376,7 @@ module lmd_tb;
         band_table(camera, 2.0, 256, 8.0, 0.30, 8, entries);
         road = road_scene(camera, 11);
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         board.measure_rows = 1;
 
         progress("configuration after reset");
@@ -472,6 +471,7 @@ module lmd_tb;
 
         progress("configuration after reset, frame 1 with the reset thresholds");
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         bootstrap(camera_a, threshold_a, table_a);
         push_paced_frame(road, 1, camera_a, table_a, 24);
 
@@ -721,6 +721,7 @@ module lmd_tb;
 
         progress("frame 1 with a long line, a short line, then a row-table packet refused at its header");
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         bootstrap(camera, threshold, table_a);
         pace_lines(camera, table_a, 24, gap);
         for (int line = 0; line < camera.frame_lines; line++) begin
@@ -737,7 +738,7 @@ module lmd_tb;
             push_idle(40);
         end
         wait_stream();
-        expect_true(cycle > model.current.rows_done_max, "the row sequence ends during the refused packet");
+        expect_true(cycle > model.current.rows_done, "the row sequence ends during the refused packet");
 
         // One of each packet fault
         wait_rows_done();
@@ -896,6 +897,7 @@ module lmd_tb;
 
         camera = short_camera(32);
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         threshold = threshold_reset();
         road = road_scene(camera, 61);
         road.paint(1.0, 4.0, 0.0);
@@ -1061,6 +1063,7 @@ module lmd_tb;
         road = road_scene(camera, 71);
 
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         bootstrap(camera, threshold, entries);
         pace_lines(camera, entries, 20, gap);
         progress("frame 1: lines above row 470 are single beats, the rest paced");
@@ -1118,6 +1121,7 @@ module lmd_tb;
             entries[row++] = table_entry(depth_for_row(camera, 70.0 + row), 8);
 
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         bootstrap(camera, threshold, entries);
         for (int frame = 1; frame <= 2; frame++) begin
             wait_rows_done();
@@ -1155,6 +1159,7 @@ module lmd_tb;
         end
 
         board.expect_no_drops = 1;
+        board.check_timing = 1;
         bootstrap(camera, threshold, entries);
         progress("frame 1 (first enabled) cut by pix_sof 190 cycles after line 9 with a row in progress");
         pace_lines(camera, entries, 24, gap);
@@ -1175,6 +1180,306 @@ module lmd_tb;
         push_paced_frame(road, 4, camera, entries, 24);
         close_frames();
         expect_true(board.rows_cancelled >= 1, "a row cancelled at pix_sof");
+    endtask
+
+    // Camera whose rows are in single mode, over a short frame
+    function automatic camera_t single_camera(int lines);
+        camera_t camera;
+        camera = short_camera(lines);
+        camera.f_h = 17680;
+        camera.f_x = 60000;
+        return camera;
+    endfunction
+
+    // Rows at the given sixteenths of a source row, then rows below the frame
+    function automatic void placed_table(camera_t camera, longint positions[], int width, ref bit [31:0] entries[ROWS]);
+        foreach (positions[r])
+            entries[r] = table_entry(depth_at(camera, positions[r], width), width);
+        for (int i = positions.size(); i < ROWS; i++)
+            entries[i] = table_entry(depth_for_row(camera, 40.0 + 0.03 * i), width);
+    endfunction
+
+    // Frame whose lines start the given numbers of cycles after its pix_sof beat. The
+    // next beat pushed after it comes length cycles after that pix_sof beat.
+    function void push_placed_frame(picture source, int frame_id, longint starts[], int beats[], longint length);
+        longint at;
+        at = 0;
+        foreach (starts[l]) begin
+            push_idle(int'(starts[l] - at));
+            push_line(source, frame_id, l, l == 0, beats[l], beats[l] - 1, 0);
+            at = starts[l] + beats[l];
+        end
+        push_idle(int'(length - at));
+    endfunction
+
+    // Lines of full length every 484 cycles
+    function void even_lines(int lines, output longint starts[], output int beats[]);
+        starts = new[lines];
+        beats = new[lines];
+        foreach (starts[l]) begin
+            starts[l] = 484 * l;
+            beats[l] = LINE_WORDS;
+        end
+    endfunction
+
+    // Closed frame of the given number, null if none
+    function frame_expect closed_frame(int number);
+        foreach (board.closed[k])
+            if (board.closed[k].number == number)
+                return board.closed[k];
+        return null;
+    endfunction
+
+    // A row that waits for line y + 1 goes this many cycles after its last beat
+    localparam longint GO_AFTER_WAIT = WAIT_TO_TURN + SETUP_CYCLES + DECIDE_TO_GO;
+
+    // A row ends this many cycles after its last fetch when no row follows within six
+    // cycles and its last groups end no run
+    localparam longint END_AFTER_FETCH = FETCH_TO_FILTER + FILTER_SLOTS + FILTER_TO_MARK + 3;
+
+    // Rows cancelled after their last fetch, at pix_sof and by line y + 4
+    task automatic run_finishing_row();
+        camera_t    camera_sof;
+        camera_t    camera_cut;
+        threshold_t threshold;
+        bit [31:0]  table_sof[ROWS];
+        bit [31:0]  table_cut[ROWS];
+        scene       road;
+        longint     starts[];
+        int         beats[];
+        longint     go;
+        longint     last;
+        longint     finish;
+        longint     ends[3];
+        longint     cuts[3];
+        longint     cancel;
+        frame_expect expect_frame;
+        int         first_frame;
+        int         finishing;
+        int         just_ended;
+        int         discarded;
+
+        threshold = threshold_reset();
+        camera_sof = short_camera(4);
+        placed_table(camera_sof, '{16 * 2}, 8, table_sof);
+        road = road_scene(camera_sof, 101);
+        road.paint(492.0, 4.0, 0.0);
+        board.expect_no_drops = 1;
+        board.check_timing = 1;
+        bootstrap(camera_sof, threshold, table_sof);
+        wait_rows_done();
+
+        // Row 0 reads lines 2 and 3 in shared mode, goes after waiting for line 3 and
+        // ends END_AFTER_FETCH cycles after its last fetch, since its width of 8 leaves
+        // the last three groups without runs
+        even_lines(4, starts, beats);
+        go = starts[3] + LINE_WORDS - 1 + GO_AFTER_WAIT;
+        last = go + row_setup(table_sof[0], camera_sof, 0, 0).fetch_cycles - 1;
+        finish = last + END_AFTER_FETCH;
+        ends = '{last + 12, finish - 1, finish};
+        first_frame = model.frame_number + 1;
+        for (int k = 0; k < 3; k++) begin
+            progress($sformatf("frame %0d, its row 0 fetches in cycles %0d to %0d and ends in %0d, pix_sof in %0d",
+                               first_frame + k, go, last, finish, ends[k]));
+            push_placed_frame(road, k + 1, starts, beats, ends[k]);
+        end
+        push_placed_frame(road, 4, starts, beats, starts[3] + LINE_WORDS);
+        wait_rows_done();
+
+        // Rows 0 and 1 read lines 4 and 5 in single mode, row 1 from the cycle after row
+        // 0's last fetch, so row 0 ends six cycles later than alone. A single beat on line
+        // 7 keeps row 1 in time, and line 8 cuts it.
+        camera_cut = single_camera(10);
+        placed_table(camera_cut, '{16 * 4, 16 * 4 + 8}, 8, table_cut);
+        push_words(camera_packet(camera_cut));
+        send_table(table_cut);
+        even_lines(10, starts, beats);
+        go = starts[5] + LINE_WORDS - 1 + GO_AFTER_WAIT + 512;
+        finish = go - 1 + END_AFTER_FETCH + 6;
+        cuts = '{go + 10, finish, finish + 1};
+        starts[7] = go - 2;
+        beats[7] = 1;
+        for (int k = 0; k < 3; k++) begin
+            starts[8] = cuts[k] - 1;
+            starts[9] = starts[8] + 484;
+            progress($sformatf("frame %0d, its row 1 goes in cycle %0d while row 0 ends in %0d, line 8 in %0d",
+                               first_frame + 4 + k, go, finish, starts[8]));
+            push_placed_frame(road, k + 5, starts, beats, starts[9] + 2000);
+        end
+        close_frames();
+
+        // Count the rows that were cancelled with every fetch issued, and those that
+        // ended in the cycle before the cancel
+        finishing = 0;
+        just_ended = 0;
+        discarded = 0;
+        for (int number = first_frame; number < first_frame + 7; number++) begin
+            expect_frame = closed_frame(number);
+            if (expect_frame == null || !expect_frame.enabled)
+                continue;
+            cancel = expect_frame.stop;
+            if (expect_frame.rows[1].cut < cancel)
+                cancel = expect_frame.rows[1].cut;
+            if (expect_frame.rows[0].outcomes == OUT_CANCEL && expect_frame.rows[0].last_fetch < cancel) begin
+                finishing++;
+                discarded += expect_frame.rows[0].all.size() - expect_frame.rows[0].counted;
+                progress($sformatf("frame %0d: row 0 (mode %0d) cancelled in cycle %0d, %0d cycles after its last fetch, %0d of its %0d records out",
+                                   number, expect_frame.rows[0].mode, cancel, cancel - expect_frame.rows[0].last_fetch,
+                                   expect_frame.rows[0].sent.size(), expect_frame.rows[0].all.size()));
+            end
+            if (expect_frame.rows[0].outcomes == OUT_PROCESS && expect_frame.rows[0].finish == cancel - 1) begin
+                just_ended++;
+                progress($sformatf("frame %0d: row 0 ended in cycle %0d, the cycle before the cancel", number,
+                                   expect_frame.rows[0].finish));
+            end
+        end
+        expect_true(finishing == 4, $sformatf("four rows cancelled after their last fetch (%0d)", finishing));
+        expect_true(just_ended == 2, $sformatf("two rows ended in the cycle before a cancel (%0d)", just_ended));
+        expect_true(records_of(first_frame, 0) > 0, "records from a cancelled finishing row");
+        expect_true(discarded > 0, "records of a finishing row discarded by its cancel");
+    endtask
+
+    // Row decisions in the cycle of a pix_sof and of the start of line y + 3
+    task automatic run_same_cycle();
+        camera_t    camera_sof;
+        camera_t    camera_line;
+        threshold_t threshold;
+        bit [31:0]  table_sof[ROWS];
+        bit [31:0]  table_line[ROWS];
+        scene       road;
+        longint     starts[];
+        int         beats[];
+        longint     go;
+        longint     ends[3];
+        longint     thirds[3];
+        frame_expect expect_frame;
+        row_expect  row;
+        int         first_frame;
+        int         at_sof[3];
+        int         at_third[3];
+
+        threshold = threshold_reset();
+        camera_sof = single_camera(4);
+        placed_table(camera_sof, '{16 * 2}, 8, table_sof);
+        road = road_scene(camera_sof, 111);
+        board.expect_no_drops = 1;
+        board.check_timing = 1;
+        bootstrap(camera_sof, threshold, table_sof);
+        wait_rows_done();
+
+        // Row 0 goes GO_AFTER_WAIT cycles after line 3, unless pix_sof comes first
+        even_lines(4, starts, beats);
+        go = starts[3] + LINE_WORDS - 1 + GO_AFTER_WAIT;
+        ends = '{go - 3, go - 2, go - 1};
+        first_frame = model.frame_number + 1;
+        for (int k = 0; k < 3; k++) begin
+            progress($sformatf("frame %0d, row 0 would go in cycle %0d, pix_sof in %0d", first_frame + k, go, ends[k]));
+            push_placed_frame(road, k + 1, starts, beats, ends[k]);
+        end
+        push_placed_frame(road, 4, starts, beats, starts[3] + LINE_WORDS);
+        wait_rows_done();
+
+        // Row 1 follows row 0 on lines 4 and 5 and goes in cycle go, with line 7 starting
+        // around it. Line 8 comes after row 1's last fetch.
+        camera_line = single_camera(10);
+        placed_table(camera_line, '{16 * 4, 16 * 4 + 8}, 8, table_line);
+        push_words(camera_packet(camera_line));
+        send_table(table_line);
+        even_lines(10, starts, beats);
+        go = starts[5] + LINE_WORDS - 1 + GO_AFTER_WAIT + 512;
+        thirds = '{go - 3, go - 2, go};
+        for (int k = 0; k < 3; k++) begin
+            starts[7] = thirds[k];
+            starts[8] = go + 560;
+            starts[9] = starts[8] + 484;
+            progress($sformatf("frame %0d, row 1 would go in cycle %0d, line 7 starts in %0d", first_frame + 4 + k, go, thirds[k]));
+            push_placed_frame(road, k + 5, starts, beats, starts[9] + LINE_WORDS);
+            wait_rows_done();
+        end
+        close_frames();
+
+        // Check each frame's decision against the settled outcome
+        for (int k = 0; k < 3; k++) begin
+            expect_frame = closed_frame(first_frame + k);
+            at_sof[k] = -1;
+            if (expect_frame != null) begin
+                row = expect_frame.rows[0];
+                at_sof[k] = row.outcomes;
+                progress($sformatf("frame %0d: pix_sof beat %0d cycles before the go, row 0 outcome %02h, %0d rows skipped",
+                                   first_frame + k, row.decide + DECIDE_TO_GO - (expect_frame.stop - 1),
+                                   row.outcomes, expect_frame.skipped));
+            end
+            expect_frame = closed_frame(first_frame + 4 + k);
+            at_third[k] = -1;
+            if (expect_frame != null) begin
+                row = expect_frame.rows[1];
+                at_third[k] = row.outcomes;
+                progress($sformatf("frame %0d: line 7 starts %0d cycles before the go, row 1 outcome %02h, %0d overruns",
+                                   first_frame + 4 + k, row.decide + DECIDE_TO_GO - row.third, row.outcomes,
+                                   expect_frame.overruns));
+            end
+        end
+        expect_true(at_sof[0] == OUT_ABANDON, "a row abandoned when pix_sof comes three cycles before its go");
+        expect_true(at_sof[1] == OUT_CANCEL, "a row cancelled when pix_sof comes two cycles before its go");
+        expect_true(at_sof[2] == OUT_CANCEL, "a row cancelled when pix_sof comes one cycle before its go");
+        expect_true(at_third[0] == OUT_LATE, "a row late when line y + 3 starts three cycles before its go");
+        expect_true(at_third[1] == OUT_PROCESS, "a row going when line y + 3 starts two cycles before its go");
+        expect_true(at_third[2] == OUT_PROCESS, "a row going when line y + 3 starts in its go cycle");
+    endtask
+
+    // Shared-mode rows that start with an extraction-queue entry of the row before
+    task automatic run_queue_carry();
+        camera_t    camera;
+        threshold_t dense;
+        bit [31:0]  entries[ROWS];
+        scene       noisy;
+        frame_expect expect_frame;
+        row_expect  row;
+        int         carried;
+        int         matters;
+        int         emptied;
+        int         first_frame;
+
+        camera = short_camera(24);
+        dense = threshold_reset();
+        dense.t_c = 0;
+        dense.t_b = 0;
+        dense.run_min = 0;
+        band_table(camera, 2.0, 200, 8.0, 0.125, 2, entries);
+        noisy = road_scene(camera, 121);
+        noisy.texture = 120;
+        board.expect_no_drops = 1;
+        board.check_timing = 1;
+        bootstrap(camera, dense, entries);
+        first_frame = model.frame_number + 1;
+        for (int frame = 1; frame <= 2; frame++) begin
+            wait_rows_done();
+            progress($sformatf("frame %0d, eight rows of width 2 a line on a noisy picture, thresholds at zero", frame));
+            push_paced_frame(noisy, frame, camera, entries, 24);
+        end
+        close_frames();
+
+        // Count the rows whose first group found an entry still held
+        carried = 0;
+        matters = 0;
+        emptied = 0;
+        for (int number = first_frame; number < first_frame + 2; number++) begin
+            expect_frame = closed_frame(number);
+            if (expect_frame == null)
+                continue;
+            foreach (expect_frame.rows[i]) begin
+                row = expect_frame.rows[i];
+                if (row == null || row.outcomes != OUT_PROCESS || row.mode != MODE_SHARED)
+                    continue;
+                carried += row.carried;
+                matters += row.carry_matters;
+                emptied += row.held_before && !row.carried;
+            end
+        end
+        progress($sformatf("%0d rows started with an entry held, %0d of them lost a record to it, %0d started empty after a row that left one",
+                           carried, matters, emptied));
+        expect_true(matters > 0, "a row whose records depend on an entry held from the row before");
+        expect_true(emptied > 0, "a row that starts empty after a row that left an entry");
     endtask
 
     initial begin
@@ -1230,6 +1535,9 @@ module lmd_tb;
             "near_rows":     run_near_rows();
             "row_edges":     run_row_edges();
             "frame_cancel":  run_frame_cancel();
+            "finishing_row": run_finishing_row();
+            "same_cycle":    run_same_cycle();
+            "queue_carry":   run_queue_carry();
             default: begin
                 $display("BENCH ERROR unknown run %s", test_name);
                 $display("BENCH FAIL");

@@ -282,8 +282,10 @@ package lmd_tb_pkg;
         int       row_cycles;
         bit       measure_rows;
         bit       expect_no_drops;
+        bit       check_timing;
         bit       verbose;
         int       row_records[int];
+        frame_expect closed[$];
 
         function new(lmd_model model_value, string name);
             model = model_value;
@@ -301,6 +303,7 @@ package lmd_tb_pkg;
             row_cycles = 0;
             measure_rows = 0;
             expect_no_drops = 0;
+            check_timing = 0;
             verbose = 0;
         endfunction
 
@@ -355,8 +358,8 @@ package lmd_tb_pkg;
         function void close_frames(longint cycle, bit [63:0] trailer);
             frame_expect group[$];
             int merged;
-            int skipped_min, skipped_max;
-            int overruns_min, overruns_max;
+            int skipped;
+            int overruns;
             int errors_sum, rejected_sum;
             int records_min, records_max;
             bit bg_default, disabled;
@@ -375,75 +378,60 @@ package lmd_tb_pkg;
             if (merged > 0)
                 merged_trailers++;
 
-            skipped_min = 0;
-            skipped_max = 0;
-            overruns_min = 0;
-            overruns_max = 0;
+            skipped = 0;
+            overruns = 0;
             errors_sum = 0;
             rejected_sum = 0;
             records_min = 0;
             records_max = 0;
+            queue_limit = 0;
             bg_default = 0;
             disabled = 0;
             foreach (group[j]) begin
-                skipped_min += group[j].skipped_min;
-                skipped_max += group[j].skipped_max;
-                overruns_min += group[j].overruns_min;
-                overruns_max += group[j].overruns_max;
+                skipped += group[j].skipped;
+                overruns += group[j].overruns;
                 errors_sum += saturate(group[j].stream_errors, 63);
                 rejected_sum += saturate(group[j].rejected, 63);
                 records_min += group[j].min_records();
                 records_max += group[j].max_records();
+                queue_limit += group[j].queue_drops();
                 bg_default |= group[j].bg_default;
                 disabled |= !group[j].enabled;
                 frames_closed++;
                 if (group[j].enabled)
                     frames_enabled++;
+                closed.push_back(group[j]);
             end
 
-            // Trailer fields
+            // Trailer fields, each count exact after summing merged frames
             dropped = int'(trailer[37:26]);
             dropped_total += dropped;
-            check_range(trailer, "skipped", int'(trailer[47:38]), skipped_min, skipped_max, 1023);
-            check_range(trailer, "overruns", int'(trailer[13:8]), overruns_min, overruns_max, 63);
-            check_range(trailer, "stream_errors", int'(trailer[25:20]), errors_sum, errors_sum, 63);
-            check_range(trailer, "rejected", int'(trailer[19:14]), rejected_sum, rejected_sum, 63);
-            if (trailer[1] != bg_default)
-                fail($sformatf("%s: bg_default expected %0d", record_text(trailer), bg_default));
-            if (trailer[0] != disabled)
-                fail($sformatf("%s: disabled expected %0d", record_text(trailer), disabled));
-            if (trailer[7:2] != 0)
-                fail($sformatf("%s: reserved bits %b", record_text(trailer), trailer[7:2]));
-            if (skipped_min == skipped_max && overruns_min == overruns_max) begin
-                expected = '{frame: group[0].number, merged: merged, skipped: skipped_min, dropped: dropped,
-                             stream_errors: errors_sum, rejected: rejected_sum, overruns: overruns_min,
-                             bg_default: bg_default, disabled: disabled};
-                if (make_trailer(expected) != trailer)
-                    fail($sformatf("%s differs from the model's %s", record_text(trailer),
-                                   record_text(make_trailer(expected))));
-            end
+            expected = '{frame: group[0].number, merged: merged, skipped: skipped, dropped: dropped,
+                         stream_errors: errors_sum, rejected: rejected_sum, overruns: overruns,
+                         bg_default: bg_default, disabled: disabled};
+            if (make_trailer(expected) != trailer)
+                fail($sformatf("%s differs from the model's %s", record_text(trailer),
+                               record_text(make_trailer(expected))));
+
             // With pt_ready held high only the extraction queue may drop
-            queue_limit = 0;
-            foreach (group[j])
-                queue_limit += group[j].queue_drops_max();
             if (expect_no_drops && merged != 0)
                 fail($sformatf("%s: trailers merged although pt_ready was held high, so the FIFO never lacked room",
                                record_text(trailer)));
-            if (expect_no_drops && dropped > saturate(queue_limit, 4095))
-                fail($sformatf("%s: %0d records dropped although pt_ready was held high, and the extraction queue can drop only %0d",
+            if (expect_no_drops && dropped != saturate(queue_limit, 4095))
+                fail($sformatf("%s: %0d records dropped with pt_ready held high, the extraction queue drops %0d",
                                record_text(trailer), dropped, queue_limit));
 
             if (verbose)
                 foreach (group[0].rows[i])
                     if (group[0].rows[i] != null)
-                        $display("  frame %0d row %0d: source row %0d mode %0d outcome %02h, %0d records expected",
+                        $display("  frame %0d row %0d: source row %0d mode %0d outcome %02h decide %0d go %0d last fetch %0d end %0d, %0d records expected",
                                  group[0].number, i, group[0].rows[i].source_row, group[0].rows[i].mode,
-                                 group[0].rows[i].outcomes,
-                                 (group[0].rows[i].alternatives.size() > 0) ? group[0].rows[i].alternatives[0].words.size() : 0);
+                                 group[0].rows[i].outcomes, group[0].rows[i].decide, group[0].rows[i].go,
+                                 group[0].rows[i].last_fetch, group[0].rows[i].finish, group[0].rows[i].sent.size());
 
             // Compare the records of the first frame, since later merged frames deliver none
             seen = delivered.size();
-            compare_records(group[0], (dropped > 0 || merged > 0) && !expect_no_drops);
+            compare_records(group[0], (dropped > queue_limit || merged > 0) && !expect_no_drops);
             if (dropped < 4095 && (seen + dropped < records_min || seen + dropped > records_max))
                 fail($sformatf("frame %0d: %0d delivered and %0d dropped records, the model gives %0d%s",
                                group[0].number, seen, dropped, records_min,
@@ -455,16 +443,9 @@ package lmd_tb_pkg;
             next_frame += merged + 1;
         endfunction
 
-        function void check_range(bit [63:0] trailer, string field, int seen, int low, int high, int limit);
-            low = saturate(low, limit);
-            high = saturate(high, limit);
-            if (seen < low || seen > high)
-                fail($sformatf("%s: %s is %0d, the model gives %0d%s", record_text(trailer), field, seen, low,
-                               (low == high) ? "" : $sformatf(" to %0d", high)));
-        endfunction
-
         function void compare_records(frame_expect expect_frame, bit drops);
             bit [63:0] rows_seen[ROWS][$];
+            longint cycles_seen[ROWS][$];
             int previous_row;
             int previous_first;
             int row;
@@ -480,17 +461,17 @@ package lmd_tb_pkg;
                 previous_row = row;
                 previous_first = int'(delivered[k][44:36]);
                 rows_seen[row].push_back(delivered[k]);
+                cycles_seen[row].push_back(delivered_cycle[k]);
             end
             for (int i = 0; i < ROWS; i++)
-                compare_row(expect_frame, i, rows_seen[i], drops);
+                compare_row(expect_frame, i, rows_seen[i], cycles_seen[i], drops);
         endfunction
 
-        function void compare_row(frame_expect expect_frame, int i, bit [63:0] seen[$], bit drops);
+        // Without FIFO drops a row delivers exactly the records that leave its extraction
+        // queue, each HEAD_TO_PORT cycles after it leaves while pt_ready stays high
+        function void compare_row(frame_expect expect_frame, int i, bit [63:0] seen[$], longint seen_cycle[$], bit drops);
             row_expect row;
-            bit matched;
-            int best;
             int mismatch;
-            bit [63:0] expected[$];
             row = expect_frame.rows[i];
             if (row == null) begin
                 if (seen.size() != 0)
@@ -504,57 +485,30 @@ package lmd_tb_pkg;
             end
             if (row.outcomes & (OUT_CANCEL | OUT_CUT))
                 rows_cancelled++;
-            // Without FIFO drops the row must be what the extraction queue lets through
-            matched = 0;
-            if (seen.size() == 0)
-                matched = drops || row.may_be_empty();
-            foreach (row.alternatives[a]) begin
-                if (drops) begin
-                    matched |= subsequence(seen, row.alternatives[a].words);
-                    continue;
-                end
-                for (int start = 0; start < 2; start++) begin
-                    if (!row.queue_start[start])
-                        continue;
-                    expected = row.alternatives[a].sent[start];
-                    if (row.may_be_prefix() && prefix(seen, expected))
-                        matched = 1;
-                    else if (row.may_be_full() && seen.size() == expected.size() && prefix(seen, expected))
-                        matched = 1;
-                end
-            end
-            if (matched)
-                return;
-
-            // Report the first difference against the closest alternative
-            if (row.alternatives.size() == 0) begin
-                fail($sformatf("frame %0d row %0d: the model gives no records (outcome %02h), seen %0d, first %s",
-                               expect_frame.number, i, row.outcomes, seen.size(), record_text(seen[0])));
+            if (drops) begin
+                if (!subsequence(seen, row.sent))
+                    fail($sformatf("frame %0d row %0d: %0d records seen are not among the %0d that the model sends, first %s",
+                                   expect_frame.number, i, seen.size(), row.sent.size(), record_text(seen[0])));
                 return;
             end
-            best = 0;
-            foreach (row.alternatives[a])
-                if (row.alternatives[a].words.size() == seen.size())
-                    best = a;
-            expected = row.alternatives[best].words;
-            if (!drops)
-                expected = row.alternatives[best].sent[row.queue_start[0] ? 0 : 1];
             mismatch = 0;
-            while (mismatch < seen.size() && mismatch < expected.size() && seen[mismatch] == expected[mismatch])
+            while (mismatch < seen.size() && mismatch < row.sent.size() && seen[mismatch] == row.sent[mismatch])
                 mismatch++;
-            fail($sformatf("frame %0d row %0d: %0d records seen, %0d expected; at record %0d expected %s, seen %s",
-                           expect_frame.number, i, seen.size(), expected.size(), mismatch,
-                           (mismatch < expected.size()) ? record_text(expected[mismatch]) : "none",
-                           (mismatch < seen.size()) ? record_text(seen[mismatch]) : "none"));
-        endfunction
-
-        function bit prefix(bit [63:0] seen[$], bit [63:0] expected[$]);
-            if (seen.size() > expected.size())
-                return 0;
-            foreach (seen[k])
-                if (seen[k] != expected[k])
-                    return 0;
-            return 1;
+            if (mismatch != seen.size() || mismatch != row.sent.size()) begin
+                fail($sformatf("frame %0d row %0d (outcome %02h): %0d records seen, %0d expected; at record %0d expected %s, seen %s",
+                               expect_frame.number, i, row.outcomes, seen.size(), row.sent.size(), mismatch,
+                               (mismatch < row.sent.size()) ? record_text(row.sent[mismatch]) : "none",
+                               (mismatch < seen.size()) ? record_text(seen[mismatch]) : "none"));
+                return;
+            end
+            if (check_timing)
+                foreach (seen[k])
+                    if (seen_cycle[k] != row.sent_head[k] + HEAD_TO_PORT) begin
+                        fail($sformatf("frame %0d row %0d: %s transferred in cycle %0d, the row schedule gives %0d (go %0d)",
+                                       expect_frame.number, i, record_text(seen[k]), seen_cycle[k],
+                                       row.sent_head[k] + HEAD_TO_PORT, row.go));
+                        return;
+                    end
         endfunction
 
         function bit subsequence(bit [63:0] seen[$], bit [63:0] expected[$]);
@@ -640,9 +594,7 @@ package lmd_tb_pkg;
             end
             if (expect_frame.rows[i].unchecked)
                 return;
-            matched = 0;
-            foreach (expect_frame.rows[i].alternatives[a])
-                matched |= subsequence(seen, expect_frame.rows[i].alternatives[a].words);
+            matched = subsequence(seen, expect_frame.rows[i].all);
             if (!matched)
                 fail($sformatf("frame %0d row %0d: records delivered before reset are not the model's, first %s",
                                expect_frame.number, i, record_text(seen[0])));
