@@ -96,3 +96,6 @@ scan-sim: $(SCAN_NETLIST) tests/scan/lmd_scan_tb.sv tools/scan_chains.tcl
 
 # Equivalence of revision B with revision A
 include tools/revision_eq.mk
+
+# Equivalence proofs of surviving mutants
+include tools/mutant_proof.mk
