@@ -48,9 +48,8 @@ logic, clock tree, pins and outline:
     FAIL  electrical   13 of 19 items passed
             fail slew/func/slow_1p08V_125C: 26 pins over; worst load_slew13656/A 1.78 ns (at most 0.8)
 
-The 26 pins are on nets that the ECO itself buffered. The router's
-extraction rates these wires well under sign-off's, so the repair does not
-see them. Three further attempts missed:
+The 26 pins are on nets that the ECO itself buffered. Three further
+attempts missed:
 
 .. list-table::
    :header-rows: 1
@@ -76,5 +75,6 @@ see them. Three further attempts missed:
      -
      - -0.27 (flow)
 
-The miss stays in ``signoff/pending`` with this figure. The next step is a
-repair that reads sign-off's own parasitics of the ECO layout.
+The miss stays in ``signoff/pending``. Run record 08 found the causes and
+replaced this ECO: the router's extraction was optimistic, and the ECO's
+buffers on nets across the SRAM stack sent the new nets round the die.

@@ -87,3 +87,13 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 663,294
+   * - 09
+     - Release 1.0: ``make signoff`` from a clean checkout, both revisions
+       (sign-off; A then B)
+     - GDS
+     - +0.486, +0.487
+     - 0.00
+     - +0.037, +0.043
+     - 0
+     - 0
+     - 657,410, 663,294
