@@ -78,7 +78,7 @@ early: $(FLOW_OUT)/4_place.odb
 
 # What CI runs: the sign-off command's function checks, the flow through
 # global placement with its checks, and equivalence of the placed netlist
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 	$(MAKE) ci-flow
