@@ -88,7 +88,7 @@ Attempts
 ========
 
 Each was judged by sign-off's electrical, slack and frozen checks of the
-layout that it made. Revision A's figures are its own sign-off's.
+layout that it made, and has a row in the runs table (08a to 08f). Revision A's figures are its own sign-off's.
 
 .. list-table::
    :header-rows: 1

@@ -87,6 +87,60 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 663,294
+   * - 08a
+     - LEF vias and RC corners in revision A's whole flow, estimates too (dropped)
+     - signoff timing
+     - +0.340 (A)
+     - 0.00
+     - n/a
+     - 0
+     - 0
+     - n/a
+   * - 08b
+     - 08a with slew repaired again on the global routes and four-load upper tree levels (dropped)
+     - GDS
+     - +0.08 (A, flow)
+     - n/a
+     - +0.04 (flow)
+     - 0
+     - 0
+     - n/a
+   * - 08c
+     - 08b with buffer chains along long nets (dropped)
+     - signoff timing
+     - +0.061 (A)
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - n/a
+   * - 08d
+     - Revision A unchanged, B's ECO on the corrected extraction alone (dropped)
+     - signoff timing
+     - +0.170 (B)
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - n/a
+   * - 08e
+     - 08 with a buffer on each long net's wire or in a stack channel (dropped)
+     - GDS
+     - +0.15 (B, flow)
+     - n/a
+     - +0.04 (flow)
+     - 0
+     - 0
+     - n/a
+   * - 08f
+     - 08 with only nets whose driver can grow kept from the repair (dropped)
+     - signoff timing
+     - +0.405 (B)
+     - 0.00
+     - +0.040
+     - 0
+     - 0
+     - n/a
    * - 09
      - Release 1.0: ``make signoff`` from a clean checkout, both revisions
        (sign-off; A then B)
