@@ -88,7 +88,7 @@ Attempts
 ========
 
 Each was judged by sign-off's electrical, slack and frozen checks of the
-layout that it made, and has a row in the runs table (08a to 08f). Revision A's figures are its own sign-off's.
+layout that it made, and has a row in the runs table (08a to 08g). Revision A's figures are its own sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +143,16 @@ layout that it made, and has a row in the runs table (08a to 08f). Revision A's 
      - 287
      - +0.405
      - dropped
+   * - Kept nets restricted to those whose box from driver to load covers
+       a macro
+     - 20, 1.604
+     - 259
+     - +0.487
+     - dropped
 
 The kept ECO keeps the repair off 69 long nets and sizes up 51 of their
-drivers. A split net's buffer in a channel of the stack did not help,
+drivers. The last attempt freed one net that crosses no macro, and the
+repair's split of it was again routed the long way (1.604 ns). A split net's buffer in a channel of the stack did not help,
 because the incremental route again took both halves round the stack.
 
 Sign-off of the kept ECO, from ``make eco-b`` at the commit of this record:

@@ -141,6 +141,15 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - n/a
+   * - 08g
+     - 08 with only nets across a macro kept from the repair (dropped)
+     - signoff timing
+     - +0.487 (B)
+     - 0.00
+     - +0.044
+     - 0
+     - 0
+     - n/a
    * - 09
      - Release 1.0: ``make signoff`` from a clean checkout, both revisions
        (sign-off; A then B)
