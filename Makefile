@@ -43,7 +43,7 @@ $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl f
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
+$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
 $(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -121,7 +121,7 @@ FORCE:
 # Revision B: a timing ECO on revision A's routed layout, in its own folder
 FLOW_B := $(BUILD)/flow_b
 eco-b: $(FLOW_B)/8_final.gds
-$(FLOW_B)/8_final.sum: $(FLOW_OUT)/8_final.odb flow/eco_b.tcl flow/eco_round.tcl flow/repair_round.tcl flow/extract.tcl $(FLOW_COMMON) FORCE
+$(FLOW_B)/8_final.sum: $(FLOW_OUT)/8_final.odb flow/eco_b.tcl flow/eco_round.tcl flow/repair_round.tcl $(FLOW_COMMON) FORCE
 	@mkdir -p $(FLOW_B)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage eco_b: inputs changed"; fi

@@ -32,40 +32,88 @@ proc lmd_read_libs {} {
     }
 }
 
-# Wire parasitics, tracks and layers
+# Sign-off times the slow corner with the extraction rules' capacitance 12%
+# up and the fast one 12% down (the unit in its parasitics files)
+array set lmd_corner_scale {slow 1.12 fast 0.88 typ 1.0}
+
+# Wire parasitics, tracks and layers. The placement and global-routing
+# estimates take the platform's layer values at each corner with sign-off's
+# capacitance scaling and the technology LEF's via resistance, so
+# that they and the extraction after routing are the ones sign-off uses.
 proc lmd_wire_setup {} {
-    global platform
+    global platform lmd_corner_scale
     source $platform/setRC.tcl
+    set cuts [lmd_lef_cut_resistance]
+    set corners {}
+    foreach corner [sta::corners] {
+        if {[info exists lmd_corner_scale([$corner name])]} {
+            lappend corners [$corner name]
+        }
+    }
+    set settings [open $platform/setRC.tcl]
+    while {[gets $settings line] >= 0} {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+            foreach corner $corners {
+                set_layer_rc -corner $corner -layer $layer -resistance $ohms \
+                    -capacitance [expr {$farads * $lmd_corner_scale($corner)}]
+            }
+        } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+            foreach corner $corners {
+                set_wire_rc -corner $corner $kind -resistance $ohms \
+                    -capacitance [expr {$farads * $lmd_corner_scale($corner)}]
+            }
+        } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance} $line -> via]} {
+            if {![dict exists $cuts $via]} {
+                error "lmd_wire_setup: no resistance for $via in the technology LEF"
+            }
+            foreach corner $corners {
+                set_layer_rc -corner $corner -via $via -resistance [expr {[dict get $cuts $via] / 1000.0}]
+            }
+        }
+    }
+    close $settings
     set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+}
+
+# Resistance of each cut layer in the technology LEF, in ohms
+proc lmd_lef_cut_resistance {} {
+    global platform
+    set cuts {}
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        }
+    }
+    close $lef
+    return $cuts
 }
 
 # Give each cut layer the technology LEF's resistance again for extraction.
 # The platform's wire settings give the vias a tenth of it, which made some
 # long nets' slew a third of sign-off's.
 proc lmd_cut_resistance {} {
-    global platform
     set tech [ord::get_db_tech]
-    set lef [open $platform/lef/sg13g2_tech.lef]
-    set layer ""
-    while {[gets $lef line] >= 0} {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-            set layer $name
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
-        } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            set db_layer [$tech findLayer $layer]
-            if {$db_layer ne "NULL" && [$db_layer getType] eq "CUT"} {
-                $db_layer setResistance $ohms
-            }
+    dict for {layer ohms} [lmd_lef_cut_resistance] {
+        set db_layer [$tech findLayer $layer]
+        if {$db_layer ne "NULL"} {
+            $db_layer setResistance $ohms
         }
     }
-    close $lef
 }
 
 # Extract the routed wires and read them at each corner. Sign-off times the
 # slow corner with the rules' capacitance 12% up and the fast one 12% down
 # (the unit in its parasitics files), so each corner gets a copy so scaled.
-array set lmd_corner_scale {slow 1.12 fast 0.88 typ 1.0}
 proc lmd_extract_spef {spef corners} {
     global platform lmd_corner_scale
     lmd_cut_resistance
@@ -85,6 +133,17 @@ proc lmd_extract_spef {spef corners} {
         close $copy
     }
 }
+
+# Longest wire that repair leaves between a driver and its loads. The
+# weakest driver that repair leaves on a net is about a sg13g2_buf_1,
+# whose output slews 6.2 ns/pF at the slow corner; on Metal3 at that corner
+# (1.54 ohm/um, 0.205 fF/um) it reaches 0.6 ns, revision B's 0.8 ns less a
+# quarter, at 400 um (the plan, section Repair targets, gives the sum).
+set lmd_max_wire_length 400
+
+# Slew margin of repair in revision A's placement, tree and global-routing
+# stages, in percent of the 0.8 ns that the layout constraints set
+set lmd_slew_margin 20
 
 # Cells the layout must not pick
 set lmd_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dlhq_1 sg13g2_IOPad*}

@@ -19,7 +19,7 @@ set_propagated_clock [all_clocks]
 # channels
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 detailed_placement
 
 # Take the port budgets from the built tree
@@ -35,7 +35,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 detailed_placement
 check_placement -verbose
 

@@ -37,7 +37,7 @@ lmd_macro_pin_round eco_b_pins 0.45
 check_antennas -report_file $build/eco_b_antenna.rpt
 
 # Time the result
-lmd_extract eco_b_final 1
+lmd_extract eco_b_final
 report_tns
 lmd_hook eco_end
 write_verilog $build/8_final.v

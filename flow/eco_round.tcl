@@ -2,21 +2,6 @@
 
 source $::env(FLOW_DIR)/repair_round.tcl
 
-# Time the layout on the extraction at sign-off's corners. Revision A's
-# rounds read the router's nominal extraction with the platform's via
-# resistance, which gave a third of sign-off's slew on some long nets, and
-# revision B's 0.8 ns edges leave no room for that.
-proc lmd_extract {name {openroad 0}} {
-    global build
-    lmd_extract_spef $build/$name.spef {slow fast}
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/${name}_$corner.spef
-    }
-    report_worst_slack -max
-    report_worst_slack -min
-    report_check_types -max_slew -max_capacitance -violators
-}
-
 # Strongest cell of a master's family, such as sg13g2_buf_16 for
 # sg13g2_buf_2
 proc lmd_strongest {master} {

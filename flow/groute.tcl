@@ -21,13 +21,13 @@ global_route -congestion_report_file $build/6_groute_congestion.rpt
 # Repair antennas, slew and timing on the global routes
 estimate_parasitics -global_routing
 repair_antennas -ratio_margin 30 -iterations 5
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

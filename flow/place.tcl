@@ -25,7 +25,7 @@ global_placement -incremental -timing_driven -routability_driven -density 0.55 -
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 400
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 
 # Give each remaining constant input its own tie cell beside its pin. The
 # macros' ties are under dont_touch and keep their eight loads.
@@ -35,7 +35,7 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # Legal placement
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -45,7 +45,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
 detailed_placement
 check_placement -verbose
 

@@ -1,25 +1,15 @@
 # Repair rounds on a routed layout
 
-# Read parasitics extracted from the layout as it stands: the router's own
-# extraction, and with openroad set OpenROAD's over it. The router's gave a
-# third of the slew at some SRAM inputs that sign-off's extraction gives,
-# but it annotates every net, where OpenROAD's file leaves some of the
-# router's escaped names out. Read in that order, each net takes OpenROAD's
-# parasitics where its file has them and the router's elsewhere.
-proc lmd_extract {name {openroad 0}} {
-    global build platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/$name.router.spef
+# Time the layout on the extraction at sign-off's corners: the LEF's via
+# resistance and the rules' capacitance scaled as sign-off scales it. The
+# router's nominal extraction with the platform's via resistance, which the
+# first releases read here, gave a third of sign-off's slew on some long
+# nets (run record 08).
+proc lmd_extract {name} {
+    global build
+    lmd_extract_spef $build/$name.spef {slow fast}
     foreach corner {slow fast} {
-        read_spef -corner $corner $build/$name.router.spef
-    }
-    if {$openroad} {
-        write_def $build/$name.def
-        exec env EXTRACT_DEF=$build/$name.def EXTRACT_SPEF=$build/$name.spef \
-            openroad -exit -no_splash $::env(FLOW_DIR)/extract.tcl >& $build/$name.extract.log
-        foreach corner {slow fast} {
-            read_spef -corner $corner $build/$name.spef
-        }
+        read_spef -corner $corner $build/${name}_$corner.spef
     }
     report_worst_slack -max
     report_worst_slack -min
@@ -54,8 +44,8 @@ proc lmd_eco_route {name {movable {}}} {
 
 # Repair slew with a margin for the sign-off's maximum RC (12% more
 # capacitance), then hold and setup
-proc lmd_repair_round {name hold_margin {slew_margin 25} {openroad 0}} {
-    lmd_extract $name $openroad
+proc lmd_repair_round {name hold_margin {slew_margin 25}} {
+    lmd_extract $name
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin 15
@@ -65,14 +55,14 @@ proc lmd_repair_round {name hold_margin {slew_margin 25} {openroad 0}} {
     puts "repair_round: $name done"
 }
 
-# Drive each SRAM input whose slew at the slow corner, by OpenROAD's
-# extraction, exceeds the limit less a margin from a buffer beside its pin,
+# Drive each SRAM input whose slew at the slow corner, on the extraction at
+# sign-off's corners, exceeds the limit less a margin from a buffer beside its pin,
 # inside the macro's channel. The SRAMs' inputs allow 0.38 ns at the fast
 # corner, which a slow-corner slew of about 0.52 ns reaches.
 proc lmd_macro_pin_round {name limit} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    lmd_extract $name 1
+    lmd_extract $name
     set pins {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
