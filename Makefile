@@ -39,7 +39,7 @@ FLOW_COMMON := flow/common.tcl $(SDC)
 
 $(eval $(call stage,2_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
-$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
+$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))

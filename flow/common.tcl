@@ -189,6 +189,33 @@ proc lmd_join_fence {inst} {
     }
 }
 
+# Boxes (dbu) of the line-buffer channel fences, in index order
+proc lmd_channel_boxes {} {
+    set boxes {}
+    foreach group [lsort -dictionary [lmap group [[ord::get_db_block] getGroups] { $group getName }]] {
+        if {![string match line_buffer_channel_* $group]} continue
+        set region [[[ord::get_db_block] findGroup $group] getRegion]
+        set boundary [lindex [$region getBoundaries] 0]
+        lappend boxes [list [$boundary xMin] [$boundary yMin] [$boundary xMax] [$boundary yMax]]
+    }
+    return $boxes
+}
+
+# Index of the channel in boxes that holds a point (dbu), with 6 um of
+# reach beyond its long edges for the banks' pins, or -1
+proc lmd_channel_of {boxes x y} {
+    set reach [expr {round(6.0 * [[ord::get_db_block] getDefUnits])}]
+    set index 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 - $reach && $y <= $y1 + $reach} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
 # Save a stage and its DEF
 proc lmd_save {stage} {
     global build

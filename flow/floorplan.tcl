@@ -83,147 +83,200 @@ proc lmd_place {name x y orient} {
     puts "floorplan: $name at $x $y $orient"
 }
 
+# Macro arrangement. The line buffer stands as one column of four facing
+# pairs against the west edge ("column", the default), or as two columns
+# of two pairs with streets between them ("streets"), the floorplan study
+# of run record 10.
+set style column
+if {[info exists ::env(LMD_FLOORPLAN)]} {
+    set style $::env(LMD_FLOORPLAN)
+}
+if {$style ni {column streets}} {
+    error "floorplan: unknown arrangement $style"
+}
+puts "floorplan: arrangement $style"
+
 set edge_gap 10.0
-set receive_column 60.0
-set channel 100.0
-set pair_gap 40.0
-set column_gap 20.0
-set stack_gap 20.0
+set halo 4.0
 set lb_width 702.83
 set lb_height 136.97
+set table_width 416.64
+set table_height 118.78
+set background_width 784.48
+set column_gap 20.0
+set fifo_channel 100.0
+set background_channel 80.0
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-# Output FIFO: facing pair in the south-east corner
-set fifo_banks [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *out_fifo*]
-if {[llength $fifo_banks] != 2} {
-    error "floorplan: expected 2 FIFO banks, found [llength $fifo_banks]"
+proc lmd_count {names count what} {
+    if {[llength $names] != $count} {
+        error "floorplan: expected $count $what, found [llength $names]"
+    }
+    return $names
 }
-set fifo_x [expr {$core_x1 - $edge_gap - $lb_width}]
-lmd_place [lindex $fifo_banks 0] $fifo_x [expr {$core_y0 + $edge_gap}] MX
-lmd_place [lindex $fifo_banks 1] $fifo_x [expr {$core_y0 + $edge_gap + $lb_height + $channel}] R0
-set fifo_channel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
-set fifo_channel_y1 [expr {$fifo_channel_y0 + $channel}]
-set fifo_top [expr {$core_y0 + $edge_gap + 2 * $lb_height + $channel}]
+set fifo_banks [lmd_count [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *out_fifo*] 2 "FIFO banks"]
+set line_banks [lmd_count [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *line_buffer*] 8 "line-buffer banks"]
+set table_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x32_c2_bm_bist *] 2 "row-table macros"]
+set background_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x64_c2_bm_bist *] 2 "background macros"]
 
-# Line buffer: even banks in the west column, odd banks east of it, each
-# column two facing pairs whose channels hold the capture registers. A
-# corridor west of it brings the writes into the channels from the west,
-# and read data leaves them to the east. The stack stands above the FIFO
-# pair's height, because at the same height the FIFO closed the east end
-# of the lower channel.
-set lb_x0 [expr {$core_x0 + $receive_column}]
-set lb_y0 [expr {$fifo_top + $stack_gap}]
-set line_banks [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *line_buffer*]
-if {[llength $line_banks] != 8} {
-    error "floorplan: expected 8 line-buffer banks, found [llength $line_banks]"
-}
-foreach bank_name $line_banks bank [list 0 1 2 3 4 5 6 7] {
-    set column [expr {$bank / 4}]
-    set pair [expr {($bank % 4) / 2}]
-    set upper [expr {$bank % 2}]
-    set x [expr {$lb_x0 + $column * ($lb_width + $column_gap)}]
-    set y [expr {$lb_y0 + $pair * (2 * $lb_height + $channel + $pair_gap) + $upper * ($lb_height + $channel)}]
-    lmd_place $bank_name $x $y [expr {$upper ? "R0" : "MX"}]
-}
-# Take the stack's edges from where the banks landed, since the placer
-# moves macros a little to put their pins on tracks
+# Take a macro's edges from where it landed, since the placer moves macros
+# a little to put their pins on tracks
 proc lmd_box {name} {
     set dbu [[ord::get_db_block] getDefUnits]
     set box [[[ord::get_db_block] findInst $name] getBBox]
     return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
-set lb_x0 [lindex [lmd_box [lindex $line_banks 0]] 0]
-set lb_east [lindex [lmd_box [lindex $line_banks 7]] 2]
-set lb_north [lindex [lmd_box [lindex $line_banks 7]] 3]
-set column_gap_x0 [lindex [lmd_box [lindex $line_banks 0]] 2]
-set column_gap_x1 [lindex [lmd_box [lindex $line_banks 4]] 0]
-set channel_y {}
-foreach pair {0 1} {
-    lappend channel_y [list [lindex [lmd_box [lindex $line_banks [expr {2 * $pair}]]] 3] \
-        [lindex [lmd_box [lindex $line_banks [expr {2 * $pair + 1}]]] 1]]
+
+# Place a facing pair: the lower macro MX with its pins up, the upper R0
+# with its pins down, a channel between them
+proc lmd_pair {lower upper x y height channel} {
+    lmd_place $lower $x $y MX
+    lmd_place $upper $x [expr {$y + $height + $channel}] R0
 }
 
+# Output FIFO: facing pair in the south-east corner, its channel at the
+# point port
+set fifo_x [expr {$core_x1 - $edge_gap - $lb_width}]
+lmd_pair {*}$fifo_banks $fifo_x [expr {$core_y0 + $edge_gap}] $lb_height $fifo_channel
+set fifo_channel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
+set fifo_channel_y1 [expr {$fifo_channel_y0 + $fifo_channel}]
+set fifo_top [expr {$core_y0 + $edge_gap + 2 * $lb_height + $fifo_channel}]
 
-# Row table: side by side on the north edge at the west, pins down
-set table_banks [lmd_macros RM_IHPSG13_1P_256x32_c2_bm_bist *]
-if {[llength $table_banks] != 2} {
-    error "floorplan: expected 2 row-table macros, found [llength $table_banks]"
-}
-set table_width 416.64
-set table_height 118.78
-foreach table_name $table_banks index {0 1} {
-    set x [expr {$core_x0 + $edge_gap + $index * ($table_width + $column_gap)}]
-    lmd_place $table_name $x [expr {$core_y1 - $edge_gap - $table_height}] R0
+if {$style eq "column"} {
+    # Four facing pairs from the south edge to the north edge, each pair's
+    # channel open to the east where the lanes are. The pairs stand back to
+    # back, two halos apart, so the channels take what is left of the core
+    # height: (core height - 2 edge gaps - 8 banks - 3 pair gaps) / 4.
+    set pair_gap [expr {2 * $halo}]
+    set channel [expr {floor(($core_height - 2 * $edge_gap - 8 * $lb_height - 3 * $pair_gap) / 4.0 / 0.01) * 0.01}]
+    puts [format "floorplan: line-buffer channels of %.2f um" $channel]
+    set lb_x0 [expr {$core_x0 + $edge_gap}]
+    set lb_y0 [expr {$core_y0 + $edge_gap}]
+    foreach {lower upper} $line_banks pair {0 1 2 3} {
+        lmd_pair $lower $upper $lb_x0 [expr {$lb_y0 + $pair * (2 * $lb_height + $channel + $pair_gap)}] $lb_height $channel
+    }
+    set columns 1
+
+    # Row table: side by side on the north edge, east of the column past a
+    # street for the row setup's wires, pins down
+    set lb_east [lindex [lmd_box [lindex $line_banks 0]] 2]
+    foreach table_name $table_banks index {0 1} {
+        set x [expr {$lb_east + 40.0 + $index * ($table_width + $column_gap)}]
+        lmd_place $table_name $x [expr {$core_y1 - $edge_gap - $table_height}] R0
+    }
+
+    # Background: facing pair on the east edge, midway between the FIFO
+    # pair and the north edge, its channel open to the threshold's logic
+    set background_x [expr {$core_x1 - $edge_gap - $background_width}]
+    set background_span [expr {2 * $table_height + $background_channel}]
+    set background_y [expr {$fifo_top + ($core_y1 - $edge_gap - $fifo_top - $background_span) / 2.0}]
+    lmd_pair [lindex $background_banks 0] [lindex $background_banks 1] $background_x $background_y $table_height $background_channel
+} else {
+    # Two columns of two facing pairs above the FIFO pair's height, with
+    # streets between the columns and between the pairs that hold
+    # placement rows for repeaters. The column street is as wide as the
+    # background pair in the north-east corner allows.
+    set channel 100.0
+    set street 72.0
+    set lb_x0 [expr {$core_x0 + $edge_gap}]
+    set lb_y0 [expr {$fifo_top + 20.0}]
+    foreach {lower upper} $line_banks index {0 1 2 3} {
+        set column [expr {$index / 2}]
+        set pair [expr {$index % 2}]
+        set x [expr {$lb_x0 + $column * ($lb_width + $street)}]
+        set y [expr {$lb_y0 + $pair * (2 * $lb_height + $channel + $street)}]
+        lmd_pair $lower $upper $x $y $lb_height $channel
+    }
+    set columns 2
+
+    # Row table: side by side on the north edge at the west, pins down
+    foreach table_name $table_banks index {0 1} {
+        set x [expr {$core_x0 + $edge_gap + $index * ($table_width + $column_gap)}]
+        lmd_place $table_name $x [expr {$core_y1 - $edge_gap - $table_height}] R0
+    }
+
+    # Background: facing pair in the north-east corner
+    set background_x [expr {$core_x1 - $edge_gap - $background_width}]
+    set background_y [expr {$core_y1 - $edge_gap - 2 * $table_height - $background_channel}]
+    lmd_pair [lindex $background_banks 0] [lindex $background_banks 1] $background_x $background_y $table_height $background_channel
 }
 
-# Background: facing pair in the north-east corner
-set background_banks [lmd_macros RM_IHPSG13_1P_256x64_c2_bm_bist *]
-if {[llength $background_banks] != 2} {
-    error "floorplan: expected 2 background macros, found [llength $background_banks]"
+# The stack's edges and channels, from where the banks landed
+set lb_x0 [tcl::mathfunc::min {*}[lmap bank $line_banks { lindex [lmd_box $bank] 0 }]]
+set lb_y0 [tcl::mathfunc::min {*}[lmap bank $line_banks { lindex [lmd_box $bank] 1 }]]
+set lb_east [tcl::mathfunc::max {*}[lmap bank $line_banks { lindex [lmd_box $bank] 2 }]]
+set lb_north [tcl::mathfunc::max {*}[lmap bank $line_banks { lindex [lmd_box $bank] 3 }]]
+set channels {}
+foreach {lower upper} $line_banks {
+    lassign [lmd_box $lower] x0 - x1 bottom
+    lassign [lmd_box $upper] - top
+    lappend channels [list $x0 $bottom $x1 $top]
 }
-set background_width 784.48
-set background_channel 80.0
-set background_x [expr {$core_x1 - $edge_gap - $background_width}]
-lmd_place [lindex $background_banks 1] $background_x [expr {$core_y1 - $edge_gap - $table_height}] R0
-lmd_place [lindex $background_banks 0] $background_x [expr {$core_y1 - $edge_gap - 2 * $table_height - $background_channel}] MX
 
 # Keep cells a few microns off every macro
-set halo 4.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo_dbu [expr {round($halo * $dbu)}]
-    set blockage [odb::dbBlockage_create $block \
+    odb::dbBlockage_create $block \
         [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
-        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+        [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
     $inst setPlacementStatus FIRM
 }
 
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Keep cells out of the gaps inside the line-buffer stack, between its
-# pairs and between its columns. Cells there can reach the channels only
-# over the macros.
-set stack_x1 [expr {$lb_east + $halo}]
-set stack_y1 [expr {$lb_north + $halo}]
-set pair_gap_y0 [lindex [lmd_box [lindex $line_banks 1]] 3]
-set pair_gap_y1 [lindex [lmd_box [lindex $line_banks 2]] 1]
-create_blockage -region [list [expr {$lb_x0 - $halo}] $pair_gap_y0 $stack_x1 $pair_gap_y1]
-create_blockage -region [list $column_gap_x0 [expr {$lb_y0 - $halo}] $column_gap_x1 $stack_y1]
-
-# Fence the line-buffer channels for their fixed cells alone: the capture
+# Fence each line-buffer channel for its fixed cells alone: the capture
 # registers and the macros' tie cells, which the placement stage puts at
-# the pins. Everything else stays out, so that the channels carry only the
-# wires that enter from the west and leave to the east. Trials that let
-# the placer use them put lanes, the window logic and buffer trees there,
-# and global routing overflowed over the macros.
-foreach pair {0 1} {
-    lassign [lindex $channel_y $pair] bottom top
-    set region [odb::dbRegion_create $block line_buffer_channel_$pair]
+# the pins, and the repeaters of nets that stay inside it. Everything else
+# stays out, so that a channel carries only the wires that serve its two
+# banks. Trials in the first layouts that let the placer use the channels
+# put lanes, the window logic and buffer trees there, and global routing
+# overflowed over the macros.
+set index 0
+foreach channel_box $channels {
+    lassign $channel_box x0 bottom x1 top
+    set region [odb::dbRegion_create $block line_buffer_channel_$index]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {round($lb_x0 * $dbu)}] [expr {round(($bottom + $halo) * $dbu)}] \
-        [expr {round($lb_east * $dbu)}] [expr {round(($top - $halo) * $dbu)}]
-    odb::dbGroup_create $region line_buffer_channel_$pair
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round(($bottom + $halo) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($top - $halo) * $dbu)}]
+    odb::dbGroup_create $region line_buffer_channel_$index
+    incr index
 }
 
-# Keep the column west of the line buffer free of cells, as a corridor
-# for the pixel inputs and the write nets on their way into the channels.
-# A trial that fenced the stream receiver there crowded the corridor with
-# its nets to the configuration above the stack.
-create_blockage -region [list $core_x0 [expr {$lb_y0 - $halo}] [expr {$lb_x0 - $halo}] [expr {$lb_north + $halo}]]
+if {$style eq "column"} {
+    # Keep the slivers of rows between the column and the core's west,
+    # south and north edges free of cells: a cell there reaches nothing
+    # but over a macro
+    create_blockage -region [list $core_x0 $core_y0 $lb_x0 $core_y1]
+    create_blockage -region [list $core_x0 $core_y0 [expr {$lb_east + $halo}] [expr {$lb_y0 - $halo}]]
+    create_blockage -region [list $core_x0 [expr {$lb_north + $halo}] [expr {$lb_east + $halo}] $core_y1]
 
-# Pixel stream on the west edge beside the receive column, between the
-# channels' heights
-set pixel_y0 [expr {$lb_y0 + $lb_height}]
-set pixel_y1 [expr {$pixel_y0 + 2 * $lb_height + 2 * $channel + $pair_gap}]
-set_io_pin_constraint -region left:$pixel_y0-$pixel_y1 -pin_names {pix_valid pix_sof pix_eol pix_data[*]}
+    # Pixel stream on the west edge at the two middle channels, whose wires
+    # run east through them to the receiver beside the column
+    lassign [lindex $channels 1] - bottom - top
+    set_io_pin_constraint -region left:[expr {$bottom + 10}]-[expr {$top - 10}] -pin_names {pix_data[0] pix_data[1] pix_data[2] pix_data[3] pix_data[4] pix_data[5] pix_data[6] pix_data[7] pix_data[8] pix_data[9] pix_data[10] pix_data[11] pix_data[12] pix_data[13] pix_data[14] pix_data[15]}
+    lassign [lindex $channels 2] - bottom - top
+    set_io_pin_constraint -region left:[expr {$bottom + 10}]-[expr {$top - 10}] -pin_names {pix_data[16] pix_data[17] pix_data[18] pix_data[19] pix_data[20] pix_data[21] pix_data[22] pix_data[23] pix_data[24] pix_data[25] pix_data[26] pix_data[27] pix_data[28] pix_data[29] pix_data[30] pix_data[31] pix_valid pix_sof pix_eol}
+
+    # Clock, reset and test on the south edge, midway between the column
+    # and the FIFO pair, under the logic they reach
+    set south_middle [expr {($lb_east + $fifo_x) / 2}]
+} else {
+    # Pixel stream on the west edge between the lower and upper channels
+    set pixel_y0 [lindex [lindex $channels 0] 1]
+    set pixel_y1 [lindex [lindex $channels 1] 3]
+    set_io_pin_constraint -region left:$pixel_y0-$pixel_y1 -pin_names {pix_valid pix_sof pix_eol pix_data[*]}
+
+    # Clock, reset and test on the south edge under the line buffer
+    set south_middle [expr {($lb_x0 + $lb_east) / 2}]
+}
 
 # Point port on the east edge at the FIFO channel
 set_io_pin_constraint -region right:[expr {$fifo_channel_y0 - 30}]-[expr {$fifo_channel_y1 + 30}] -pin_names {pt_valid pt_ready pt_data[*]}
-
-# Clock, reset and test on the south edge under the line buffer
-set south_middle [expr {($lb_x0 + $lb_east) / 2}]
 set_io_pin_constraint -region bottom:[expr {$south_middle - 60}]-[expr {$south_middle + 60}] -pin_names {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.0
 

@@ -21,9 +21,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Cross each SRAM's Metal4 supply pins with Metal5 stripes, tied to the
-# TopMetal1 straps above
+# TopMetal1 straps above. The macros' VDD! pins fill the 47 um nearest their
+# pin edge and VDDARRAY! the 84 um beyond, and VSS! runs their full height.
+# With the line buffer in two columns, signals cross the banks on Metal5,
+# so there a stripe pair every 40 um (one VDD stripe over each band) leaves
+# them more tracks than one every 20 um.
+set sram_pitch 20.0
+if {[info exists ::env(LMD_FLOORPLAN)] && $::env(LMD_FLOORPLAN) eq "streets"} {
+    set sram_pitch 40.0
+}
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} -halo 4.0 -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch $sram_pitch -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 

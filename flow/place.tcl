@@ -13,6 +13,9 @@ source $::env(FLOW_DIR)/macro_ties.tcl
 # Buffer every port, so that each one that switches sees a single cell
 buffer_ports -inputs -outputs
 
+# Buffers at the channels' ends for the nets that enter or leave them
+source $::env(FLOW_DIR)/channel_ports.tcl
+
 # Place once, without timing, to find where the flops and the loads of
 # the high-fanout nets sit
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
