@@ -1,33 +1,76 @@
 # Buffer trees of high-fanout nets
 
-# Build a balanced tree of buffers, eight loads each, on every signal net
-# with more than 32 loads (the reset and the scan enable), leaving
-# constants to their own tie cells. Left to the
-# repairs, the reset net of 4,665 loads became a chain of over a hundred
-# buffers.
+# Build a tree of buffers on every signal net with more than 32 loads (the
+# reset and the scan enable), leaving constants to their own tie cells.
+# Left to the repairs, the reset net of 4,665 loads became a chain of over
+# a hundred buffers. A buffer drives at most eight loads, and the loads of
+# one buffer lie within a span that starts at 150 um at the leaves and
+# doubles at each level, so that branches stay short at every level. Loads
+# in a line-buffer channel are grouped only with loads of the same channel,
+# so that each channel gets leaf buffers of its own and no branch runs over
+# a bank. A last buffer at the centre of the top level drives it.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tree_fanout 8
 set tree_threshold 32
+set tree_leaf_span [expr {150.0 * $dbu}]
+set tree_cells_by_level {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# Split a list of {pin x y} into groups of at most tree_fanout by halving
-# along the longer side
-proc lmd_split {items} {
+# Split a list of {pin x y} into groups of at most tree_fanout that lie
+# within span, by halving along the longer side
+proc lmd_split {items span} {
     global tree_fanout
-    if {[llength $items] <= $tree_fanout} {
-        return [list $items]
-    }
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $items]
+    if {$count == 1 || ($count <= $tree_fanout && $width <= $span && $height <= $span)} {
+        return [list $items]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $items]
 
-    # Cut at a multiple of the fanout so that groups stay full
-    set groups [expr {([llength $sorted] + $tree_fanout - 1) / $tree_fanout}]
-    set cut [expr {(($groups + 1) / 2) * $tree_fanout}]
-    return [concat [lmd_split [lrange $sorted 0 [expr {$cut - 1}]]] [lmd_split [lrange $sorted $cut end]]]
+    # Over the fanout, cut at a multiple of it so that groups stay full;
+    # within it, cut in the middle
+    if {$count > $tree_fanout} {
+        set groups [expr {($count + $tree_fanout - 1) / $tree_fanout}]
+        set cut [expr {(($groups + 1) / 2) * $tree_fanout}]
+    } else {
+        set cut [expr {$count / 2}]
+    }
+    return [concat [lmd_split [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+        [lmd_split [lrange $sorted $cut end] $span]]
+}
+
+# The longer side of the box around a list of {pin x y}
+proc lmd_span {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+set channel_boxes [lmd_channel_boxes]
+
+# Insert a buffer for one group at its centre, and return its input as an
+# item of the next level
+proc lmd_group_buffer {group cell name} {
+    global dbu tree_cells
+    set x 0
+    set y 0
+    foreach item $group {
+        incr x [lindex $item 1]
+        incr y [lindex $item 2]
+    }
+    set x [expr {double($x) / [llength $group] / $dbu}]
+    set y [expr {double($y) / [llength $group] / $dbu}]
+    set pins [lmap item $group { lindex $item 0 }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name $name]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    lappend tree_cells $db_buffer
+    return [list [sta::db_to_sta_pin [$db_buffer findITerm A]] [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
 }
 
 set trees 0
@@ -52,37 +95,49 @@ foreach net [$block getNets] {
     if {[llength $loads] <= $tree_threshold} continue
     if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
     set name [$net getName]
-    if {$driver eq ""} {
-        set bterms [$net getBTerms]
-        if {[llength $bterms] == 0} continue
-    }
-    set level 0
+    if {$driver eq "" && [llength [$net getBTerms]] == 0} continue
 
-    # Add one level of buffers at a time until the driver sees eight loads
-    while {[llength $loads] > $tree_fanout} {
+    # Leaves: each channel's loads apart from the rest
+    set zones {}
+    foreach item $loads {
+        dict lappend zones [lmd_channel_of $channel_boxes [lindex $item 1] [lindex $item 2]] $item
+    }
+    set next {}
+    set index 0
+    dict for {zone items} $zones {
+        foreach group [lmd_split $items $tree_leaf_span] {
+            lappend next [lmd_group_buffer $group [lindex $tree_cells_by_level 0] "tree_${trees}_0_$index"]
+            incr index
+            incr buffers
+        }
+    }
+    set loads $next
+
+    # Upper levels, each with twice the span of the one below, until eight
+    # loads or fewer remain within the level's span
+    set level 1
+    set span [expr {2 * $tree_leaf_span}]
+    while {[llength $loads] > $tree_fanout || ([llength $loads] > 1 && [lmd_span $loads] > $span)} {
         set next {}
-        foreach group [lmd_split $loads] {
-            set x 0
-            set y 0
-            foreach item $group {
-                incr x [lindex $item 1]
-                incr y [lindex $item 2]
-            }
-            set x [expr {double($x) / [llength $group] / $dbu}]
-            set y [expr {double($y) / [llength $group] / $dbu}]
-            set pins [lmap item $group { lindex $item 0 }]
-            set cell [lindex {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 2)}]]
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-                -buffer_name "tree_${trees}_${level}" -net_name "tree_${trees}_${level}"]
-            lappend tree_cells [sta::sta_to_db_inst $buffer]
-            set input [sta::db_to_sta_pin [[sta::sta_to_db_inst $buffer] findITerm A]]
-            lappend next [list $input [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        set index 0
+        set cell [lindex $tree_cells_by_level [expr {min($level, 2)}]]
+        foreach group [lmd_split $loads $span] {
+            lappend next [lmd_group_buffer $group $cell "tree_${trees}_${level}_$index"]
+            incr index
             incr buffers
         }
         set loads $next
         incr level
+        set span [expr {2 * $span}]
     }
-    puts "fanout_tree: $name in $level levels"
+
+    # One buffer at the centre of the top level, so that the net's own
+    # driver sees one load
+    if {[llength $loads] > 1} {
+        lmd_group_buffer $loads sg13g2_buf_16 "tree_${trees}_root"
+        incr buffers
+    }
+    puts "fanout_tree: $name in $level levels under a root buffer"
     incr trees
 }
 # Keep the repairs from stringing buffers into the trees, as they did to

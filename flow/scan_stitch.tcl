@@ -5,8 +5,11 @@ set dbu [$block getDefUnits]
 set chain_count 8
 
 # Collect scan flops; reset synchronizers stay as ordered pairs so that no
-# chain ends on a synchronizer's first stage
-set flops {}
+# chain ends on a synchronizer's first stage. The flops of each line-buffer
+# channel (its capture registers) form one item of the walk below.
+set channel_boxes [lmd_channel_boxes]
+set channel_flops {}
+set items {}
 set synchronizers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
@@ -15,30 +18,61 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set channel [lmd_channel_of $channel_boxes $x $y]
+    if {$channel >= 0} {
+        dict lappend channel_flops $channel [list $inst $x $y]
+    } else {
+        lappend items [list [list $inst] $x $y]
+    }
 }
 set synchronizers [lsort -dictionary $synchronizers]
 
-# Split the flops by height into one band a chain, then walk each band in
-# rows of 30 um, alternating direction (lsort is stable)
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
+# A channel is walked from its east end, where the lanes are: west along
+# its lower half and back east along its upper half. It enters the walk at
+# its east end's middle, so that the chain goes in and out of the channel
+# there and no scan connection runs over a bank.
+dict for {channel flops} $channel_flops {
+    lassign [lindex $channel_boxes $channel] x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    set lower {}
+    set upper {}
+    foreach flop $flops {
+        if {[lindex $flop 2] < $middle} {
+            lappend lower $flop
+        } else {
+            lappend upper $flop
+        }
+    }
+    set members [concat [lmap flop [lsort -integer -decreasing -index 1 $lower] { lindex $flop 0 }] \
+        [lmap flop [lsort -integer -index 1 $upper] { lindex $flop 0 }]]
+    lappend items [list $members $x1 $middle]
+    puts "scan_stitch: channel $channel holds [llength $members] flops"
+}
+
+# Walk the die in rows of 30 um from south to north, alternating direction
+# (lsort is stable), and cut the walk into chains of equal length
 set row_height [expr {30.0 * $dbu}]
+set keyed {}
+foreach item $items {
+    lassign $item members x y
+    set row [expr {int($y / $row_height)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $members $row $key]
+}
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -integer -index 1 $keyed]
+set walk {}
+foreach item $keyed {
+    lappend walk {*}[lindex $item 0]
+}
+set total [llength $walk]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set band [lrange $flops $first $last]
-    set keyed {}
-    foreach item $band {
-        lassign $item inst x y
-        set row [expr {int($y / $row_height)}]
-        set key [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $inst $row $key]
-    }
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    lappend chains [lmap item $keyed { lindex $item 0 }]
+    lappend chains [lrange $walk $first $last]
 }
 
 # Put the synchronizer pairs at the head of the first chains
