@@ -1,7 +1,7 @@
 # Buffers at the line-buffer channels' open ends
 
-# A net that enters a channel from outside, to the banks' inputs there,
-# gets one buffer at the channel's east end that drives that channel's
+# A net other than the clock that enters a channel from outside, to the
+# banks' inputs there, gets one buffer at the channel's east end that drives that channel's
 # loads. A capture register whose loads lie outside its channel drives
 # them through a buffer at the east end, with a repeater halfway when it
 # stands more than 300 um in. The buffers join the channel's fence. Left to the repairs, buffers meant for a channel
@@ -97,19 +97,24 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
     set driver ""
     set by_channel {}
+    set clock 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
             continue
         }
         if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK A_CLK B_CLK GATE}} {
+            set clock 1
+        }
         lassign [lmd_pin_point $iterm] x y
         set channel [lmd_channel_of $channel_boxes $x $y]
         if {$channel >= 0} {
             dict lappend by_channel $channel $iterm
         }
     }
-    if {[dict size $by_channel] == 0} continue
+    # The clock tree reaches the banks and capture registers by itself
+    if {[dict size $by_channel] == 0 || $clock} continue
     if {$driver ne ""} {
         if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         lassign [lmd_pin_point $driver] x y

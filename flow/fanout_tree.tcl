@@ -5,7 +5,8 @@
 # Left to the repairs, the reset net of 4,665 loads became a chain of over
 # a hundred buffers. A buffer drives at most eight loads, and the loads of
 # one buffer lie within a span that starts at 150 um at the leaves and
-# doubles at each level, so that branches stay short at every level. Loads
+# doubles at each level up to 600 um, so that branches stay short at every
+# level. Loads
 # in a line-buffer channel are grouped only with loads of the same channel,
 # so that each channel gets leaf buffers of its own and no branch runs over
 # a bank. A last buffer at the centre of the top level drives it.
@@ -14,6 +15,7 @@ set dbu [$block getDefUnits]
 set tree_fanout 8
 set tree_threshold 32
 set tree_leaf_span [expr {150.0 * $dbu}]
+set tree_span_cap [expr {600.0 * $dbu}]
 set tree_cells_by_level {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Split a list of {pin x y} into groups of at most tree_fanout that lie
@@ -113,22 +115,28 @@ foreach net [$block getNets] {
     }
     set loads $next
 
-    # Upper levels, each with twice the span of the one below, until eight
-    # loads or fewer remain within the level's span
+    # Upper levels, each with twice the span of the one below up to 600 um,
+    # until eight loads or fewer remain within the level's span. Where no
+    # two loads of a level lie within its span, the span doubles past that.
     set level 1
     set span [expr {2 * $tree_leaf_span}]
     while {[llength $loads] > $tree_fanout || ([llength $loads] > 1 && [lmd_span $loads] > $span)} {
+        set groups [lmd_split $loads $span]
+        if {[llength $groups] == [llength $loads]} {
+            set span [expr {2 * $span}]
+            continue
+        }
         set next {}
         set index 0
         set cell [lindex $tree_cells_by_level [expr {min($level, 2)}]]
-        foreach group [lmd_split $loads $span] {
+        foreach group $groups {
             lappend next [lmd_group_buffer $group $cell "tree_${trees}_${level}_$index"]
             incr index
             incr buffers
         }
         set loads $next
         incr level
-        set span [expr {2 * $span}]
+        set span [expr {min(2 * $span, $tree_span_cap)}]
     }
 
     # One buffer at the centre of the top level, so that the net's own
@@ -140,15 +148,24 @@ foreach net [$block getNets] {
     puts "fanout_tree: $name in $level levels under a root buffer"
     incr trees
 }
-# Keep the repairs from stringing buffers into the trees, as they did to
-# the first ones
+# Keep the repairs from removing tree buffers, and from stringing buffers
+# into the trees' nets, as they did to the first ones, except where a net's
+# pins spread over more than 600 um: those the repairs buffer like any long
+# net.
+set open_nets 0
 foreach inst $tree_cells {
     $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            $net setDoNotTouch 1
-        }
+    set net [[$inst findITerm X] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend points [list {} [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[lmd_span $points] <= $tree_span_cap} {
+        $net setDoNotTouch 1
+    } else {
+        incr open_nets
     }
 }
+puts "fanout_tree: $open_nets tree nets over 600 um left to the repairs"
 puts "fanout_tree: $trees trees of $buffers buffers"

@@ -7,8 +7,7 @@
 # with their count and length, and on a routed layout the nets whose wires
 # run over a bank. It also counts, layer by layer, the routing tracks that
 # cross the stack's box from edge to edge past the banks' obstructions and
-# the power grid. With --strict it fails if any scan connection or any
-# branch of the reset or scan-enable trees crosses a bank.
+# the power grid. With --strict it fails if any connection crosses a bank.
 
 import os
 import re
@@ -395,7 +394,7 @@ def main():
 
     failures = []
     if strict:
-        for kind in ("scan", "reset tree", "scan-enable tree"):
+        for kind in KINDS:
             if crossing[kind]:
                 failures.append(f"{len(crossing[kind])} {kind} connections cross a bank")
     text = "\n".join(lines)
