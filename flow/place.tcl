@@ -24,15 +24,17 @@ global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 # and place again from there with timing
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/fanout_tree.tcl
-global_placement -incremental -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # Give each remaining constant input its own tie cell beside its pin, before
-# the repairs see the tie nets' fanout and buffer them: a buffer tree of a
-# tie net, such as the constant on the reset pins of registers that have no
-# reset, is not constant to sign-off and broke 0.8 ns of slew. The macros'
-# ties are under dont_touch and keep their eight loads.
+# timing-driven placement and the repairs see the tie nets' fanout and
+# buffer them: a buffer tree of a tie net, such as the constant on the reset
+# pins of registers that have no reset, is not constant to sign-off and
+# broke 0.8 ns of slew. The macros' ties are under dont_touch and keep their
+# eight loads.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+global_placement -incremental -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
