@@ -67,10 +67,14 @@ picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
 	PICTURE_DEF=$(CURDIR)/$(FLOW_OUT)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/doc/layout.png \
 	PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
 
-# Floorplan and scan targets held by the placed design
+# Floorplan and scan targets held by the placed design, and no connection
+# across the line-buffer stack
 floorplan-check: $(FLOW_OUT)/4_place.odb
 	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/2_floorplan.def floorplan
 	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_OUT)/4_place.def placed
+	@mkdir -p $(BUILD)/reports
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_OUT)/4_place.def \
+	    $(BUILD)/reports/stack_traffic_placed.rst --strict
 
 # Constraints and taps before routing
 early: $(FLOW_OUT)/4_place.odb
@@ -103,7 +107,14 @@ project-checks: floorplan-check
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_OUT)/8_final.v XCHECK_PLUSARGS=+stitched
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_B)/8_final.v XCHECK_PLUSARGS=+stitched
 	@mkdir -p $(BUILD)/reports
-	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_B)/8_final.odb SLEW_REVISION=B \
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_OUT)/8_final.def \
+	    $(BUILD)/reports/stack_traffic_a.rst --strict
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_B)/8_final.def \
+	    $(BUILD)/reports/stack_traffic_b.rst --strict
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_OUT)/8_final.odb SLEW_REVISION=A SLEW_TARGET=0.8 \
+	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd SLEW_REPORT=$(BUILD)/reports/slew_nets_a.txt \
+	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_a.log,scripts/slew_nets.tcl)
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_B)/8_final.odb SLEW_REVISION=B SLEW_TARGET=0.8 \
 	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_b SLEW_REPORT=$(BUILD)/reports/slew_nets_b.txt \
 	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_b.log,scripts/slew_nets.tcl)
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_OUT)/8_final.def

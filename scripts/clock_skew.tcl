@@ -17,7 +17,9 @@ set group_titles {
     port    "port registers"
     other   "other flops"
     sram    "SRAM clock pins"
+    lead    "line-buffer read clock ahead of its capture registers"
 }
+set lead_budget 0.4
 
 proc fail {message} {
     puts "clock_skew: FAIL $message"
@@ -85,12 +87,15 @@ if {![info exists ::env(SKEW_STEP)]} {
     }
     if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
         need_file $::env(SKEW_SPEF) "SPEF"
-        puts "clock_skew: revision $revision, parasitics from $::env(SKEW_SPEF)"
+        set ::env(SKEW_SPEF_GIVEN) 1
+        puts "clock_skew: revision $revision, parasitics from $::env(SKEW_SPEF) at every corner"
     } else {
         puts "clock_skew: revision $revision, extracting $def_path"
         set ::env(SKEW_SPEF) $out.spef
         session extract
-        need_file $out.spef "extracted SPEF"
+        foreach corner [dict keys $cell_views] {
+            need_file ${out}_$corner.spef "extracted SPEF of the $corner corner"
+        }
     }
     set spef $::env(SKEW_SPEF)
 
@@ -122,7 +127,7 @@ if {![info exists ::env(SKEW_STEP)]} {
     # Write the table
     set handle [open $out.txt w]
     puts $handle "Clock arrival at the clock pins, revision $revision, functional mode (ns)"
-    puts $handle "Layout $def_path, parasitics $spef"
+    puts $handle "Layout $def_path, parasitics $spef[expr {[info exists ::env(SKEW_SPEF_GIVEN)] ? "" : ", with the LEF's via resistance and each corner's capacitance scaling (1.12 slow, 1.0 typical, 0.88 fast)"}]"
     puts $handle "Each pin's arrival is midway between its early and late arrival of the active edge."
     puts $handle "Skew is the latest less the earliest arrival in the group."
     puts $handle "A flop can be in more than one of the first three groups, and other flops are in none."
@@ -134,12 +139,26 @@ if {![info exists ::env(SKEW_STEP)]} {
         puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" $corner "group or SRAM clock pin" pins min mean max skew]
         foreach row $rows {
             lassign $row row_corner group pin count low mean high skew
-            if {$row_corner ne $corner} continue
+            if {$row_corner ne $corner || $group eq "lead"} continue
             if {$pin eq ""} {
                 puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" "" [dict get $group_titles $group] $count $low $mean $high $skew]
             } else {
                 puts $handle [format "%-4s  %-58s %5s %7s %7s" "" "  $pin" "" "" $mean]
             }
+        }
+    }
+    # The plan's read budget: each bank's read clock no later than any of
+    # its capture registers, and at most 0.4 ns ahead of them
+    set misses {}
+    puts $handle ""
+    puts $handle "Line-buffer read clock ahead of its own 32 capture registers (ns): the plan wants 0 to $lead_budget."
+    puts $handle [format "%-4s  %-58s %7s %7s %7s" corner bank least mean most]
+    foreach row $rows {
+        lassign $row row_corner group pin count low mean high skew
+        if {$group ne "lead"} continue
+        puts $handle [format "%-4s  %-58s %7s %7s %7s" $row_corner $pin $low $mean $high]
+        if {$low < 0.0 || $high > $lead_budget} {
+            lappend misses "$row_corner $pin: $low to $high ns"
         }
     }
     close $handle
@@ -149,6 +168,12 @@ if {![info exists ::env(SKEW_STEP)]} {
         puts $line
     }
     close $handle
+    foreach miss $misses {
+        puts "clock_skew: FAIL read clock outside the budget, $miss"
+    }
+    if {[llength $misses]} {
+        exit 1
+    }
     puts "CLOCK SKEW PASS"
     exit 0
 }
@@ -160,13 +185,17 @@ foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 
-# Extraction session: the routed wires with the kit's rules
+# Extraction session: the routed wires with the kit's rules, the technology
+# LEF's via resistance and sign-off's capacitance scaling, one copy a corner
+# (the flow's lmd_extract_spef)
 if {$::env(SKEW_STEP) eq "extract"} {
+    if {![info exists ::env(BUILD_DIR)]} {
+        set ::env(BUILD_DIR) [file dirname $out]
+    }
+    source [file join [file dirname [info script]] .. flow common.tcl]
     read_def $def_path
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $::env(SKEW_SPEF)
-    puts "clock_skew: wrote $::env(SKEW_SPEF)"
+    lmd_extract_spef $::env(SKEW_SPEF) [dict keys $cell_views]
+    puts "clock_skew: wrote $::env(SKEW_SPEF) and a copy for each corner"
     exit 0
 }
 
@@ -177,7 +206,12 @@ foreach path $libraries {
     read_liberty $path
 }
 read_def $def_path
-read_spef $::env(SKEW_SPEF)
+set corner_spef [file rootname $::env(SKEW_SPEF)]_$corner.spef
+if {[info exists ::env(SKEW_SPEF_GIVEN)]} {
+    set corner_spef $::env(SKEW_SPEF)
+}
+need_file $corner_spef "SPEF of the $corner corner"
+read_spef $corner_spef
 set ::env(SIGNOFF_MODE) func
 set ::env(LMD_REVISION) $revision
 set ::clock_tree_built 1
@@ -338,5 +372,26 @@ foreach group [concat $groups sram] {
 }
 foreach name [lsort -dictionary [dict keys $sram_pins]] {
     puts $handle [row $corner sram $name [list [dict get $sram_pins $name]]]
+}
+
+# How far each bank's read clock runs ahead of its own capture registers
+foreach bank [lsort -dictionary $banks] {
+    if {![regexp {g_bank\[(\d+)\]} $bank -> index]} {
+        fail "unparsed bank name $bank"
+    }
+    set clock_pin $bank/B_CLK
+    if {![dict exists $sram_pins $clock_pin]} {
+        fail "no arrival at $clock_pin"
+    }
+    set leads {}
+    dict for {name time} [dict get $arrival capture] {
+        if {[string match "u_fetch.u_line_buffer.captured\\\[$index\\\]*" $name]} {
+            lappend leads [expr {$time - [dict get $sram_pins $clock_pin]}]
+        }
+    }
+    if {[llength $leads] != 32} {
+        fail "bank $index has [llength $leads] capture registers, not 32"
+    }
+    puts $handle [row $corner lead $bank $leads]
 }
 close $handle

@@ -1,13 +1,15 @@
 # Slew nets, flow against sign-off parasitics
 
-# Inputs: the routed database, the revision, the sign-off run's folder and
-# the number of worst pins to compare
+# Inputs: the routed database, the revision, the sign-off run's folder, the
+# number of worst pins to compare and, as SLEW_TARGET, a slew that the worst
+# input pin on sign-off's parasitics must meet in functional mode
 source $::env(FLOW_DIR)/common.tcl
 set odb_file $::env(SLEW_ODB)
 set revision $::env(SLEW_REVISION)
 set signoff_dir $::env(SLEW_SIGNOFF)
 set pin_count [expr {[info exists ::env(SLEW_PINS)] ? $::env(SLEW_PINS) : 10}]
 set report_file $::env(SLEW_REPORT)
+set target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : ""}]
 set limit_pct 5.0
 foreach file [list $odb_file $signoff_dir/parasitics/slow_1p08V_125C.spef $signoff_dir/parasitics/fast_1p32V_m40C.spef] {
     if {![file exists $file]} {
@@ -21,6 +23,7 @@ read_db $odb_file
 lmd_wire_setup
 set ::clock_tree_built 1
 set ::env(LMD_REVISION) $revision
+set ::env(SIGNOFF_MODE) func
 lmd_read_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -68,19 +71,31 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(BUILD_DIR)/slew_nets_$corner.spef
 }
 
-# Worst pins by slow-corner slew against the revision's limit
+# Input pins by slow-corner slew, worst first
+proc worst_inputs {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} continue
+        lappend pins [list [get_full_name $pin] $slew]
+    }
+    return [lsort -real -decreasing -index 1 $pins]
+}
+
+# Worst pins by slow-corner slew, compared where they reach 30% of the
+# revision's limit
 set limit [expr {$revision eq "B" ? 0.8 : 1.2}]
 set pins {}
-foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew < 0.6 * $limit} continue
-    lappend pins [list [get_full_name $pin] $slew]
+foreach entry [worst_inputs] {
+    if {[lindex $entry 1] >= 0.3 * $limit} {
+        lappend pins $entry
+    }
 }
-set pins [lrange [lsort -real -decreasing -index 1 $pins] 0 [expr {$pin_count - 1}]]
+set pins [lrange $pins 0 [expr {$pin_count - 1}]]
 set names [lmap entry $pins {lindex $entry 0}]
 if {[llength $names] == 0} {
-    puts "slew_nets: FAIL, no input pin above 60% of the $limit ns limit to compare"
+    puts "slew_nets: FAIL, no input pin above 30% of the $limit ns limit to compare"
     exit 1
 }
 set flow [measure $names]
@@ -90,6 +105,7 @@ puts "slew_nets: reading sign-off's parasitics from $signoff_dir"
 read_spef -corner slow $signoff_dir/parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $signoff_dir/parasitics/fast_1p32V_m40C.spef
 set signoff [measure $names]
+lassign [lindex [worst_inputs] 0] worst_pin worst_slew
 
 # Table of the worst pins, with their nets' drivers and wires
 set out [open $report_file w]
@@ -118,10 +134,16 @@ foreach name $names {
         $name [string map {sg13g2_ ""} $driver] $fanout $length $layers $flow_cap $signoff_cap $diff $flow_slew $signoff_slew]
 }
 puts $out [format "Largest capacitance difference %.1f%% (within %.1f%% passes)" $worst_diff $limit_pct]
+puts $out [format "Worst input slew on sign-off's parasitics, functional mode, slow corner: %.3f ns at %s%s" \
+    $worst_slew $worst_pin [expr {$target ne "" ? " (at most $target ns passes)" : ""}]]
 close $out
 puts [exec cat $report_file]
 if {$worst_diff > $limit_pct} {
     puts "slew_nets: FAIL, the flow's capacitance differs from sign-off's by [format %.1f $worst_diff]%"
+    exit 1
+}
+if {$target ne "" && $worst_slew > $target} {
+    puts "slew_nets: FAIL, slew of [format %.3f $worst_slew] ns at $worst_pin is over $target ns"
     exit 1
 }
 puts "slew_nets: PASS"
