@@ -159,13 +159,14 @@ if {$style eq "column"} {
     }
     set columns 1
 
-    # Row table: side by side on the north edge, east of the column past a
-    # street for the row setup's wires, pins down
+    # Row table: a facing pair on the north edge, east of the column past a
+    # street for the row setup's wires. Each entry bit is a choice between
+    # the two macros' A_DOUT pins, which then stand across the channel from
+    # each other, with the choice and the entry register between them.
     set lb_east [lindex [lmd_box [lindex $line_banks 0]] 2]
-    foreach table_name $table_banks index {0 1} {
-        set x [expr {$lb_east + 40.0 + $index * ($table_width + $column_gap)}]
-        lmd_place $table_name $x [expr {$core_y1 - $edge_gap - $table_height}] R0
-    }
+    set table_channel 60.0
+    lmd_pair {*}$table_banks [expr {$lb_east + 40.0}] \
+        [expr {$core_y1 - $edge_gap - 2 * $table_height - $table_channel}] $table_height $table_channel
 
     # Background: facing pair on the east edge, midway between the FIFO
     # pair and the north edge, its channel open to the threshold's logic

@@ -9,11 +9,13 @@ set_propagated_clock [all_clocks]
 lmd_hook post_route_start
 set_dont_use $lmd_dont_use
 
-# Repair slew, hold (30 ps past the margin) and setup, then give the SRAM
-# inputs that are still slow a buffer of their own. Repeaters are not moved
-# into the channels here: a trial that did so moved 124 of them and broke
-# hold into the SRAMs' address pins.
-lmd_repair_round 7_post_round1 0.03
+# Repair slew, hold (30 ps past the margin) and setup (to 0.3 ns of
+# margin), then give the SRAM inputs that are still slow a buffer of their
+# own. Repeaters are not moved into the channels here: a trial that did so
+# moved 124 of them and broke hold into the SRAMs' address pins. Without the
+# setup margin the row-table read kept two sg13g2_buf_1 repeaters and
+# 0.347 ns of slack, against 0.486 ns in release 1.0.
+lmd_repair_round 7_post_round1 0.03 25 0.3
 lmd_macro_pin_round 7_post_pins 0.45
 check_antennas -report_file $build/7_post_antenna.rpt
 

@@ -43,14 +43,14 @@ proc lmd_eco_route {name {movable {}}} {
 }
 
 # Repair slew with a margin for the sign-off's maximum RC (12% more
-# capacitance), then hold and setup
-proc lmd_repair_round {name hold_margin {slew_margin 25}} {
+# capacitance), then hold and setup, the last to a margin if one is given
+proc lmd_repair_round {name hold_margin {slew_margin 25} {setup_margin 0}} {
     lmd_extract $name
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin 15
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $setup_margin
     lmd_eco_route $name
     puts "repair_round: $name done"
 }
