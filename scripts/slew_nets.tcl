@@ -10,7 +10,10 @@ set signoff_dir $::env(SLEW_SIGNOFF)
 set pin_count [expr {[info exists ::env(SLEW_PINS)] ? $::env(SLEW_PINS) : 10}]
 set report_file $::env(SLEW_REPORT)
 set target [expr {[info exists ::env(SLEW_TARGET)] ? $::env(SLEW_TARGET) : ""}]
-set limit_pct 5.0
+# The flow may read a net's capacitance at most 5% under sign-off's, where
+# its repairs would leave slew that sign-off sees, and at most 10% over it
+set under_pct 5.0
+set over_pct 10.0
 foreach file [list $odb_file $signoff_dir/parasitics/slow_1p08V_125C.spef $signoff_dir/parasitics/fast_1p32V_m40C.spef] {
     if {![file exists $file]} {
         puts "slew_nets: FAIL, $file is missing"
@@ -111,7 +114,8 @@ lassign [lindex [worst_inputs] 0] worst_pin worst_slew
 set out [open $report_file w]
 puts $out [format "%-52s %-16s %6s %8s %-24s %9s %9s %7s %9s %9s" \
     Pin Driver Fanout Length Layers "Cap flow fF" "Cap s/o fF" "Diff" "Slew flow" "Slew s/o"]
-set worst_diff 0.0
+set worst_under 0.0
+set worst_over 0.0
 foreach name $names {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
@@ -129,17 +133,23 @@ foreach name $names {
     lassign [dict get $flow $name] flow_slew flow_cap
     lassign [dict get $signoff $name] signoff_slew signoff_cap
     set diff [expr {100.0 * ($flow_cap - $signoff_cap) / $signoff_cap}]
-    set worst_diff [expr {max($worst_diff, abs($diff))}]
+    set worst_under [expr {max($worst_under, -$diff)}]
+    set worst_over [expr {max($worst_over, $diff)}]
     puts $out [format "%-52s %-16s %6d %8.1f %-24s %9.1f %9.1f %6.1f%% %9.3f %9.3f" \
         $name [string map {sg13g2_ ""} $driver] $fanout $length $layers $flow_cap $signoff_cap $diff $flow_slew $signoff_slew]
 }
-puts $out [format "Largest capacitance difference %.1f%% (within %.1f%% passes)" $worst_diff $limit_pct]
+puts $out [format "Flow's capacitance at most %.1f%% under and %.1f%% over sign-off's (within %.1f%% under and %.1f%% over passes)" \
+    $worst_under $worst_over $under_pct $over_pct]
 puts $out [format "Worst input slew on sign-off's parasitics, functional mode, slow corner: %.3f ns at %s%s" \
     $worst_slew $worst_pin [expr {$target ne "" ? " (at most $target ns passes)" : ""}]]
 close $out
 puts [exec cat $report_file]
-if {$worst_diff > $limit_pct} {
-    puts "slew_nets: FAIL, the flow's capacitance differs from sign-off's by [format %.1f $worst_diff]%"
+if {$worst_under > $under_pct} {
+    puts "slew_nets: FAIL, the flow's capacitance is [format %.1f $worst_under]% under sign-off's"
+    exit 1
+}
+if {$worst_over > $over_pct} {
+    puts "slew_nets: FAIL, the flow's capacitance is [format %.1f $worst_over]% over sign-off's"
     exit 1
 }
 if {$target ne "" && $worst_slew > $target} {
