@@ -37,8 +37,18 @@ endef
 
 FLOW_COMMON := flow/common.tcl $(SDC)
 
-$(eval $(call stage,2_floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
-$(eval $(call stage,3_pdn,$(FLOW_COMMON) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
+# Arrangement of the line buffer: column (the design) or streets (the
+# floorplan study's other one, run record 10). Its name is kept in a file
+# so that a change of it redoes the floorplan and the power grid.
+LMD_FLOORPLAN ?= column
+export LMD_FLOORPLAN
+ARRANGEMENT := $(FLOW_OUT)/arrangement.txt
+$(ARRANGEMENT): FORCE
+	@mkdir -p $(FLOW_OUT)
+	@echo $(LMD_FLOORPLAN) | cmp -s - $@ || echo $(LMD_FLOORPLAN) > $@
+
+$(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
+$(eval $(call stage,3_pdn,$(FLOW_COMMON) $(ARRANGEMENT) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
 $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))

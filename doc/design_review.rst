@@ -5,13 +5,16 @@ Design review record
 The plan was reviewed before design work by reviewers who had no part in it,
 working from the statement of work and the plan alone. Findings R1 to R12
 come from that review. Cases S1 to S5 come from a second review of the plan,
-made by reading only. Every finding below was accepted and the plan changed.
+made by reading only. Findings F1 to F4 come from a review of release 1.1's
+line-buffer floorplan by a reviewer who had no part in it, working from the
+statement of work, the plan, the floorplan scripts and the traffic counts
+(run record 10). Every finding below was accepted and the plan changed.
 The column Spec marks the findings whose fix is a rule of the specification
 or the interface specification, which the reference model follows.
 
 Each finding is covered by something that passes on the current design. A
 testbench run is named by its plusarg, and all nine runs pass on the RTL and
-on both netlists in revision A's sign-off (run 05). An assertion is named by
+on both netlists in revision A's sign-off (run 11). An assertion is named by
 its module, and is checked in every run. A sign-off check is named as the
 sign-off command names it, with the run that passed it. The floorplan check
 is the project's own check, which CI runs on the placed layout.
@@ -38,7 +41,7 @@ is the project's own check, which CI runs on the placed layout.
          cycles, exactly-once scoreboard)
        * assertion ``offer_stable`` in ``lmd_out_fifo``
        * sign-off check slack, with ``pt_ready`` at its 4.81 ns budget
-         (run 05)
+         (run 11)
    * - R2
      - A row mapped above or below the frame, or stepping back, waits for a
        line that never comes or reads the previous frame's slot, and the
@@ -90,11 +93,15 @@ is the project's own check, which CI runs on the placed layout.
        north edge, background in the north-east corner, no region above 60%.
        The first synthesis gave a smaller core (1,514 um tall), and the
        stack stands above the FIFO pair, whose height had closed a channel.
+       Release 1.1 stands the banks as one column of four facing pairs on
+       the west edge with 92.11 um channels open east, the row table as a
+       facing pair on the north edge and the background pair on the east
+       edge (run record 10).
      - no
-     - * floorplan check (placed regions at 20.3%, 35.3% and 30.9% of their
+     - * floorplan check (placed regions at 11.8%, 30.5% and 0% of their
          free area, limit 60%)
-       * global routing without overflow (runs 03 to 05)
-       * sign-off checks placement and routing (run 05)
+       * global routing without overflow (runs 10e and 11)
+       * sign-off checks placement and routing (run 11)
    * - R7
      - Counting only datapath latency, a row set up during the previous row
        or waiting for its line was read up to 1,500 cycles before its first
@@ -144,8 +151,8 @@ is the project's own check, which CI runs on the placed layout.
      - Logic capped at 4.5 ns a stage at synthesis with scan flops, window
        nets buffered or chained from ``Q_N``, gated branches balanced.
      - no
-     - * sign-off checks slack (+0.486 ns setup at the slow corner),
-         electrical (fanout at most 8) and clocks (run 05)
+     - * sign-off checks slack (+0.543 ns setup at the slow corner),
+         electrical (fanout at most 8) and clocks (run 11)
    * - R12
      - The unit table was summed wrong, tie cells were left out, and the
        stated core gave 54% rather than 52%.
@@ -156,7 +163,7 @@ is the project's own check, which CI runs on the placed layout.
      - yes
      - * floorplan check (3:2 die, 52.0% at the floorplan)
        * sign-off checks goals (die area 3,620,463 um2 within its bounds) and
-         size (25,604 logic cells), run 05
+         size (25,604 logic cells), run 11
        * unit table of the first synthesis (run 01)
    * - S1
      - A host that resends the full table every blanking keeps the background
@@ -181,7 +188,7 @@ is the project's own check, which CI runs on the placed layout.
      - yes
      - * +test=reset (``rst_n`` falling during an offered record)
        * sign-off checks slack, where ``srst_n`` is timed as data, and
-         crossings (run 05)
+         crossings (run 11)
    * - S3
      - A valid camera packet with ``frame_lines`` = 1,200 makes every later
        packet parse as a short line, so configuration is locked until reset.
@@ -216,3 +223,46 @@ is the project's own check, which CI runs on the placed layout.
      - yes
      - * +test=frame_cancel (``pix_sof`` with a row in progress, trailer
          before the first new record, prefix rule for the cut row)
+   * - F1
+     - In the column floorplan, repeaters of the write nets that feed the
+       channel-end buffers stood inside a channel next to its east end, and
+       ten write nets ran 386 um over the banks from one channel to the
+       next; the traffic count's strict mode did not look at the write path.
+     - serious
+     - A repeater whose loads all stand at a channel's east end, with its
+       driver outside, or whose loads are not all in one channel, is set
+       just east of the channel. The strict mode fails on any connection
+       across a bank.
+     - no
+     - * traffic count (``scripts/stack_traffic.py --strict``), zero
+         connections across a bank on run 11
+   * - F2
+     - The clock got a fixed channel-end buffer in each channel before the
+       tree was built, so the tree grew under a cell it could not size; bank
+       3's read clock arrived 0.26 ns after its capture register, and the
+       plan both forbade and accepted a late bank.
+     - serious
+     - No channel-end buffer on clock nets. Each bank's read clock is taken
+       one level up the tree, and the plan's budget (0 to 0.4 ns ahead of
+       every capture register) stands as the only rule.
+     - no
+     - * clock skew script, read clock 0.12 to 0.34 ns ahead at the slow
+         corner, fails outside 0 to 0.4 ns (run 11)
+   * - F3
+     - The trees' spans doubled to 1,200 um at their third level, so a tree
+       net under dont_touch reached 1,402 um and 0.61 to 0.96 ns of slew,
+       past the 400 um wire rule.
+     - minor
+     - Spans stop doubling at 600 um, and a tree net that still spreads
+       wider is left to the repairs.
+     - no
+     - * sign-off check electrical, revision B's 0.8 ns at the slow
+         corner (run 11)
+   * - F4
+     - The plan's results gave 100 um channels, 53.7% placed utilization
+       and the global-route slew of another run, and said the row-table
+       read has the line-buffer read's form.
+     - minor
+     - Plan figures taken from run 11, each naming its run.
+     - no
+     - * plan, section Results

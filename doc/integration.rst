@@ -11,8 +11,11 @@ block is yours. The formats and the behaviour at the ports are defined in the
 specification and the interface specification.
 
 Both revisions have the same outline, pins, macros, clock tree and scan
-chains. Revision A is signed off. Revision B is revision A after a timing
-ECO and is not signed off (see `Revision B`_).
+chains, and both are signed off. Revision B is revision A after a timing
+ECO (see `Revision B`_). Release 1.1 laid revision A out again on a new
+floorplan, which moved the pins of the west and south edges; see `Changes
+from release 1.0`_. Every figure in this document is from the sign-off runs
+and project checks of release 1.1 (README, section Release 1.1).
 
 Ports
 =====
@@ -36,77 +39,84 @@ the origin at the lower-left corner of the die.
      - in
      - 1
      - south, Metal2
-     - x = 847.20
+     - x = 1,221.60
      - 7.407 ns period
      - 40 ns period
    * - ``rst_n``
      - in
      - 1
      - south, Metal2
-     - x = 851.52
+     - x = 1,223.04
      - asynchronous
      - held high
    * - ``scan_en``
      - in
      - 1
      - south, Metal2
-     - x = 850.08
+     - x = 1,210.08
      - held low
      - held high
    * - ``test_mode``
      - in
      - 1
      - south, Metal2
-     - x = 852.96
+     - x = 1,224.48
      - held low
      - held high
    * - ``scan_in[7:0]``
      - in
      - 8
      - south, Metal2
-     - x = 733.44 to 743.52
+     - x = 1,107.84 to 1,204.32
      - input 2.96 ns
      - input 16 ns
    * - ``scan_out[7:0]``
      - out
      - 8
      - south, Metal2
-     - x = 837.12 to 848.64
+     - x = 1,158.24 to 1,171.20
      - output 2.96 ns
      - output 16 ns
    * - ``pix_valid``, ``pix_sof``, ``pix_eol``
      - in
      - 1 each
      - west, Metal3
-     - y = 1,033.62 to 1,036.14
+     - y = 976.92 to 979.44
      - input 3.0 ns
      - input 3.0 ns
-   * - ``pix_data[31:0]``
+   * - ``pix_data[15:0]``
      - in
-     - 32
+     - 16
      - west, Metal3
-     - y = 1,037.40 to 1,076.46
+     - y = 606.48 to 625.38
+     - input 3.0 ns
+     - input 3.0 ns
+   * - ``pix_data[31:16]``
+     - in
+     - 16
+     - west, Metal3
+     - y = 980.70 to 999.60
      - input 3.0 ns
      - input 3.0 ns
    * - ``pt_valid``
      - out
      - 1
      - east, Metal3
-     - y = 194.46
+     - y = 204.54
      - output 4.81 ns
      - output 4.81 ns
    * - ``pt_ready``
      - in
      - 1
      - east, Metal3
-     - y = 196.98
+     - y = 200.76
      - input 4.81 ns
      - input 4.81 ns
    * - ``pt_data[63:0]``
      - out
      - 64
      - east, Metal3
-     - y = 176.82 to 266.28
+     - y = 179.34 to 280.14
      - output 4.81 ns
      - output 4.81 ns
 
@@ -120,8 +130,10 @@ has a buffer at its pin.
 The point port's budgets are the large ones because the DMA port sits across
 the die behind its arbiter. ``pt_ready`` acts on the output stage's load
 enables in the same cycle, without a register, so a late ``pt_ready`` cannot
-be absorbed inside the block. The point port's pins face the output FIFO in
-the south-east corner, and the pixel pins face the line buffer's channels.
+be absorbed inside the block. The point port's pins face the output FIFO's
+channel in the south-east corner, and the pixel pins stand at the west ends
+of the second and third line-buffer channels, whose buffers carry them
+through the channel to the receiver.
 
 Port results of revision A's sign-off, at the slow corner unless
 stated:
@@ -133,17 +145,18 @@ stated:
    * - Figure
      - Measured
      - Limit
-   * - Worst output setup slack (``pt_data[62]``)
-     - +1.442 ns
+   * - Worst output setup slack (``pt_data[29]``)
+     - +1.322 ns
      - 0
    * - Worst output hold slack (``pt_data``), slow and fast corners
-     - +0.622 ns, +0.210 ns
+     - +0.608 ns, +0.213 ns
      - 0
    * - Worst setup slack of any path, with the ports at their budgets
-     - +0.486 ns
+       (``pt_ready`` into the output FIFO)
+     - +0.543 ns
      - 0
-   * - Skew of the 246 port registers about their mean clock arrival
-     - 0.151 ns
+   * - Skew of the 247 port registers about their mean clock arrival
+     - 0.078 ns
      - 0.5 ns
 
 Clock
@@ -163,7 +176,7 @@ The port budgets are counted from the mean arrival of the clock at the
 block's registers, not from the ``clk`` pin. When you budget a chip path to or
 from a port, add the mean arrival of the same corner to your clock's arrival
 at ``clk``. Sign-off measured these figures on revision A, and revision B's
-differ by under 2 ps:
+differ by under 1 ps:
 
 .. list-table::
    :header-rows: 1
@@ -173,24 +186,25 @@ differ by under 2 ps:
      - Mean arrival at the registers (ns)
      - Skew at the port registers (ns)
    * - slow (1.08 V, 125 C)
-     - 1.818
-     - 0.151
+     - 1.327
+     - 0.078
    * - typical (1.20 V, 25 C)
-     - 1.159
-     - 0.081
+     - 0.834
+     - 0.051
    * - fast (1.32 V, -40 C)
-     - 0.791
-     - 0.044
+     - 0.556
+     - 0.037
 
-The worst clock slew is 48.9 ps at the typical corner. The insertion delay
+The worst clock slew is 52.8 ps at the typical corner. The insertion delay
 and skew of each group of sinks are given below, from ``make clock-skew``
-on the layouts of the release run, with OpenROAD's nominal extraction at
-every corner. Sign-off reads the slow corner's capacitance 12% higher, so
-its slow arrivals are a few tens of picoseconds later (mean 1.818 ns against
-1.76 ns here). The plan let the tree clock the line-buffer banks up to
-0.4 ns before their capture registers and never after them. As built, each
-bank is clocked 0.16 to 0.28 ns after its own capture registers, and the
-read path keeps +1.09 ns of setup (run record 07).
+on the layouts of the release, extracted with the technology LEF's via
+resistance and each corner's capacitance scaling as sign-off extracts them.
+The tree takes each line-buffer bank's read clock (``B_CLK``) one level up,
+so that it arrives ahead of the bank's 32 capture registers, as the plan's
+read budget wants (0 to 0.4 ns ahead). It arrives 0.047 to 0.335 ns ahead at
+the slow corner, 0.034 to 0.210 ns at the typical one and 0.026 to 0.135 ns
+at the fast one, in both revisions; the clock skew check fails outside the
+budget.
 
 .. list-table::
    :header-rows: 1
@@ -204,94 +218,94 @@ read path keeps +1.09 ns of setup (run record 07).
      - Revision B skew (ns)
    * - slow
      - line-buffer capture registers
-     - 1.698 to 1.974
-     - 0.276
-     - 1.697 to 1.985
-     - 0.288
+     - 1.261 to 1.535
+     - 0.274
+     - 1.261 to 1.535
+     - 0.274
    * - slow
      - lane registers
-     - 1.746 to 1.793
-     - 0.048
-     - 1.745 to 1.793
-     - 0.048
+     - 1.288 to 1.370
+     - 0.081
+     - 1.288 to 1.370
+     - 0.082
    * - slow
      - port registers
-     - 1.685 to 1.900
-     - 0.214
-     - 1.685 to 1.899
-     - 0.214
+     - 1.248 to 1.383
+     - 0.136
+     - 1.248 to 1.383
+     - 0.136
    * - slow
      - other flops
-     - 1.667 to 2.023
-     - 0.355
-     - 1.667 to 2.022
-     - 0.355
+     - 1.196 to 1.544
+     - 0.348
+     - 1.196 to 1.544
+     - 0.348
    * - slow
      - SRAM clock pins
-     - 1.700 to 1.845
-     - 0.145
-     - 1.700 to 1.845
-     - 0.145
+     - 1.148 to 1.451
+     - 0.302
+     - 1.148 to 1.451
+     - 0.302
    * - typical
      - line-buffer capture registers
-     - 1.112 to 1.293
-     - 0.181
-     - 1.111 to 1.300
+     - 0.797 to 0.951
+     - 0.154
+     - 0.797 to 0.951
+     - 0.154
+   * - typical
+     - lane registers
+     - 0.820 to 0.871
+     - 0.051
+     - 0.820 to 0.871
+     - 0.051
+   * - typical
+     - port registers
+     - 0.782 to 0.875
+     - 0.093
+     - 0.782 to 0.875
+     - 0.093
+   * - typical
+     - other flops
+     - 0.746 to 0.957
+     - 0.211
+     - 0.746 to 0.957
+     - 0.211
+   * - typical
+     - SRAM clock pins
+     - 0.722 to 0.909
      - 0.188
-   * - typical
-     - lane registers
-     - 1.130 to 1.165
-     - 0.035
-     - 1.130 to 1.165
-     - 0.035
-   * - typical
-     - port registers
-     - 1.100 to 1.239
-     - 0.139
-     - 1.099 to 1.239
-     - 0.139
-   * - typical
-     - other flops
-     - 1.082 to 1.388
-     - 0.306
-     - 1.082 to 1.387
-     - 0.305
-   * - typical
-     - SRAM clock pins
-     - 1.111 to 1.197
-     - 0.087
-     - 1.110 to 1.196
-     - 0.086
+     - 0.722 to 0.909
+     - 0.188
    * - fast
      - line-buffer capture registers
-     - 0.776 to 0.909
-     - 0.133
-     - 0.776 to 0.914
-     - 0.138
+     - 0.537 to 0.629
+     - 0.091
+     - 0.537 to 0.629
+     - 0.091
    * - fast
      - lane registers
-     - 0.784 to 0.810
-     - 0.026
-     - 0.784 to 0.810
-     - 0.026
+     - 0.555 to 0.588
+     - 0.033
+     - 0.555 to 0.588
+     - 0.033
    * - fast
      - port registers
-     - 0.773 to 0.867
-     - 0.094
-     - 0.772 to 0.867
-     - 0.094
+     - 0.519 to 0.588
+     - 0.069
+     - 0.519 to 0.588
+     - 0.069
    * - fast
      - other flops
-     - 0.756 to 1.020
-     - 0.264
-     - 0.756 to 1.019
-     - 0.263
+     - 0.496 to 0.622
+     - 0.126
+     - 0.496 to 0.622
+     - 0.126
    * - fast
      - SRAM clock pins
-     - 0.782 to 0.839
-     - 0.057
-     - 0.781 to 0.838
-     - 0.057
+     - 0.481 to 0.600
+     - 0.119
+     - 0.481 to 0.600
+     - 0.119
 
 Reset and test mode
 ===================
@@ -343,11 +357,14 @@ Scan chains
 
 The 4,888 flops form eight chains, chain ``n`` running from ``scan_in[n]`` to
 ``scan_out[n]``. The chains were stitched by location after the first global
-placement. The flops, sorted by height, were split into eight bands of equal
-count, chain 0 taking the southernmost band, and each band was walked in rows
-of 30 um, west to east and east to west in turn. The two flops of each reset
+placement. The die was walked in rows of 30 um from south to north, west to
+east and east to west in turn, with each line-buffer channel's 64 capture
+registers walked as one item from the channel's east end (west along its
+lower half and back along its upper half), and the walk was cut into eight
+chains of equal length, chain 0 at the south. The two flops of each reset
 synchronizer stand in order at the head of chains 0 and 1, so that no chain
-ends on a synchronizer's first stage. Revision B keeps the chains unchanged.
+ends on a synchronizer's first stage, and no scan connection runs over a
+macro of the line buffer. Revision B keeps the chains unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -358,28 +375,29 @@ ends on a synchronizer's first stage. Revision B keeps the chains unchanged.
      - Order from ``scan_in``
    * - 0
      - 612
-     - core reset synchronizer (2), then band 0 (southernmost)
+     - core reset synchronizer (2), then the first eighth of the walk
+       (southernmost)
    * - 1
      - 613
-     - port reset synchronizer (2), then band 1
+     - port reset synchronizer (2), then the second eighth
    * - 2
      - 610
-     - band 2
+     - the third eighth
    * - 3
      - 611
-     - band 3
+     - the fourth eighth
    * - 4
      - 610
-     - band 4
+     - the fifth eighth
    * - 5
      - 611
-     - band 5
+     - the sixth eighth
    * - 6
      - 610
-     - band 6
+     - the seventh eighth
    * - 7
      - 611
-     - band 7 (northernmost)
+     - the last eighth (northernmost)
 
 A full load takes 613 shift cycles, 24.5 us at 25 MHz. The position of every
 flop is listed in ``build/flow/scan_chains.txt`` as chain, position and
@@ -392,7 +410,9 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. The SRAM array
 supply is joined to ``VDD`` inside the block. The supply pins are the block's
 TopMetal1 straps, which run vertically over the full core height (y = 22 to
 1,531 um), 4 um wide. ``VSS`` and ``VDD`` alternate every 30 um from
-x = 40.16 um (``VSS``) to x = 2,290.16 um (``VDD``), 38 straps of each. Drop
+x = 40.16 um (``VSS``) to x = 2,290.16 um (``VDD``), 38 straps of each, and
+two short ``VDD`` pieces stand at x = 744.74 um beside the row table
+(y = 1,212.75 to 1,297.17 and 1,394.19 to 1,531.53 um). Drop
 your TopMetal2 grid onto them with TopVia2 along their length. Under the
 straps the block has Metal1 rails and Metal5 stripes over every SRAM.
 
@@ -409,19 +429,20 @@ corner, and finds the following drop inside the block.
      - Revision A
      - Revision B
    * - Power, bench workload, typical corner
-     - 51.5 mW
-     - 51.6 mW
-   * - Static drop, ``VSS``
-     - 0.264% (3.17 mV)
-     - 0.266% (3.20 mV)
+     - 53.0 mW
+     - 53.0 mW
    * - Static drop, ``VDD``
-     - 0.050% (0.60 mV)
-     - 0.050% (0.60 mV)
+     - 0.655% (7.86 mV)
+     - 0.655% (7.86 mV)
+   * - Static drop, ``VSS``
+     - 0.616% (7.39 mV)
+     - 0.616% (7.39 mV)
 
 The figures are from the sign-off runs of the release (``runs/signoff.csv``).
-The block therefore takes 0.27% of the 3% budget, and your grid from the
-supply to the block's TopMetal1 pins must stay within 2.73% at the block's
-current. The analysis sees the SRAMs only as their abstracts with their
+The block therefore takes 0.66% of the 3% budget, and your grid from the
+supply to the block's TopMetal1 pins must stay within 2.34% at the block's
+current. The worst drop is at capture registers at the west ends of the
+line-buffer channels (release 1.0: 0.27%, at another floorplan). The analysis sees the SRAMs only as their abstracts with their
 Liberty power, so the drop inside a macro is not in these figures, and the
 drop at the SRAMs is an estimate. The power figure leaves out glitch power,
 because its activity comes from a simulation without cell delays.
@@ -468,7 +489,8 @@ hand-off views of each revision into its own folder, ``build/views/A/`` and
      - the routed database
    * - SPEF, slow, typical and fast
      - ``lmd_slow.spef``, ``lmd_typ.spef``, ``lmd_fast.spef``
-     - one extraction with the kit's rules
+     - one extraction with the kit's rules and the technology LEF's via
+       resistance
    * - SDC, ``func`` and ``shift``
      - ``lmd_func.sdc``, ``lmd_shift.sdc``
      - the project's constraints for the revision
@@ -512,29 +534,72 @@ views and limits.
      - 0.8 ns
    * - Cells added by the ECO
      -
-     - 309 (170 hold buffers, 133 slew buffers, 6 others)
+     - 78 (77 hold buffers, 1 slew buffer)
    * - Cells resized or moved by the ECO
      -
-     - 260 (168 resized, 92 moved, 53 of them both)
+     - 6 (4 resized, 2 moved)
    * - Hold-buffer share of cell area
-     - 1.72%
-     - 1.89%
+     - 1.46%
+     - 1.55%
    * - Worst setup slack, slow corner
-     - +0.486 ns
-     - +0.487 ns
+     - +0.543 ns
+     - +0.543 ns
    * - Worst hold slack, fast corner
-     - +0.037 ns
-     - +0.043 ns
-   * - Pins over the transition limit, slow corner
-     - none
-     - 24, worst 1.137 ns
+     - +0.073 ns
+     - +0.070 ns
+   * - Worst transition, slow corner
+     - 0.637 ns (``load_slew7016/A``)
+     - 0.637 ns (``load_slew7016/A``)
    * - Sign-off
      - SIGNOFF PASS
-     - not signed off
+     - SIGNOFF PASS
 
-The 24 pins over revision B's transition limit lie on long nets, most of
-them across the line-buffer stack, that the ECO could not shorten without
-changing revision A's placement. They are listed as open with their figure
-(run record 08), and revision B is handed off from its best routed database
-until they are closed. Its macros and pins are where revision A has them,
-and its netlist is proved equal to revision A's.
+Revision B's macros and pins are where revision A has them, its clock tree
+and logic are unchanged (sign-off's frozen checks), and its netlist is
+proved equal to revision A's. Revision A's own flow repairs slew against
+revision B's 0.8 ns, so the ECO was spent on hold.
+
+Changes from release 1.0
+========================
+
+Release 1.1 laid revision A out again, with the line buffer as one column
+on the west edge (run record 10), and made revision B again from it. The
+RTL, the ports, the outline, the supply straps and the layers are those of
+release 1.0. What the chip sees differently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Pixel pins (west edge)
+     - y = 1,033.62 to 1,076.46 um, together
+     - ``pix_data[15:0]`` at y = 606.48 to 625.38 um, the rest at
+       y = 976.92 to 999.60 um
+   * - Clock, reset, test and scan pins (south edge)
+     - x = 733.44 to 852.96 um
+     - x = 1,107.84 to 1,224.48 um
+   * - Point port pins (east edge)
+     - y = 176.82 to 266.28 um
+     - y = 179.34 to 280.14 um
+   * - Mean clock arrival at the registers, slow / typical / fast
+     - 1.818 / 1.159 / 0.791 ns
+     - 1.327 / 0.834 / 0.556 ns
+   * - Port register skew, slow corner
+     - 0.151 ns
+     - 0.078 ns
+   * - Static IR drop inside the block
+     - 0.27%
+     - 0.66%
+   * - Power, bench workload, typical corner
+     - 51.5 mW
+     - 53.0 mW
+   * - Revision B
+     - not signed off (24 pins over 0.8 ns)
+     - signed off
+   * - Views
+     - ``views/A``, ``views/B`` of release 1.0
+     - renewed: LEF abstracts with the new pin positions and obstructions,
+       Liberty at each corner with the new arcs

@@ -955,20 +955,23 @@ The budgets below are for ``func`` at the slow corner (1.08 V, 125 C) with
 
 The read path has no logic between ``B_DOUT`` (5.25 to 5.55 ns after
 ``B_CLK``) and its capture register, which stands at the macro's pin edge.
-The tree may clock the banks up to 0.4 ns before the capture registers, since
-the macros' address and enable inputs need little setup, and never after
-them. As built, it clocks each bank 0.16 to 0.28 ns after its own capture
-registers, which the tree builder does not balance against. The read path
-still keeps +1.09 ns of setup (run record 07), so the layout was left as it
-is. Each captured window bit drives eight tap selections and a scan input,
-nine loads against a fanout limit of eight, so these nets are buffered or the
-chain is taken from ``Q_N``.
+The tree may clock a bank's read port up to 0.4 ns before its capture
+registers, since the macros' address and enable inputs need little setup,
+and never after them. The tree builder does not balance the banks against
+their registers (in release 1.0 it clocked them 0.16 to 0.28 ns late), so
+the clock-tree stage takes each bank's ``B_CLK`` one level up the tree, and
+the clock skew script fails a layout whose read clock is outside 0 to
+0.4 ns ahead of any of the bank's 32 capture registers at any corner. Each
+captured window bit drives eight tap selections and a scan input, nine
+loads against a fanout limit of eight, so these nets are buffered at the
+channel's east end.
 
 The budgets count from the clock's mean arrival at the registers, as the
 constraints set the port delays, so insertion delay is charged only where it
-differs from the mean. The row-table read (``A_DOUT`` to ``entry_q``) has
-the same form as the line-buffer read, and it is the worst setup path of the
-routed layout (see `Results`_).
+differs from the mean. The row-table read (``A_DOUT`` to ``entry_q``) is
+like the line-buffer read with a choice between the two macros after
+``A_DOUT``. It was the worst setup path of release 1.0; with the two macros
+facing, the worst is ``pt_ready`` into the output FIFO (see `Results`_).
 
 Floorplan
 =========
@@ -1023,31 +1026,51 @@ it.
 Placement
 ---------
 
-* The line buffer's two columns of four banks stand in the west half, each
-  column as two facing pairs (lower bank MX with pins up, upper bank R0 with
-  pins down) around a channel of 100 um, with 40 um between the pairs and
-  20 um between the columns. The stack is 2 x (2 x 136.97 + 100) + 40 =
-  788 um tall and 1,426 um wide, and it stands 20 um above the FIFO pair.
-  At the FIFO's height the FIFO closed the east end of the lower channel, so
-  its wires went over the upper banks.
-* A corridor of 60 um west of the stack is kept free of cells. The pixel
-  inputs and the write nets reach the channels' west ends through it.
+Release 1.0 stood the line buffer as two columns of two facing pairs in the
+middle of the west half. Every net between the areas north, south, east and
+west of that stack had to cross it, and over the banks only Metal5 and
+TopMetal1 are free. On that layout 1,300 driver-to-load connections crossed a
+bank (scan, the reset and scan-enable trees, write and read paths, and 966
+connections on nets that repair had split), and their slew kept revision B
+over its 0.8 ns limit (run records 08 and 10). Release 1.1 places the line
+buffer where nothing has to cross it:
+
+* The eight banks stand as one column against the west edge, as four facing
+  pairs (lower bank MX with pins up, upper bank R0 with pins down) around a
+  channel each. The pairs stand back to back, two halos (8 um) apart, so the
+  four channels take what the core height leaves, and each channel opens
+  east, towards the lanes. The read data and the write nets enter and leave
+  at that end, and no other net has anything west of the column.
 * Each channel is a fence that holds only fixed cells and their repeaters:
   the 32 capture registers of each bank, one per B_DOUT pin in the row next
-  to the pins, the macros' tie cells (eight pins each) in the second row,
-  and the repeaters of nets whose loads all lie in the channel. Read data
-  leaves the channels to the east.
-* The lanes, the ridge filter, threshold and extraction fill the area east
-  of and above the stack. The row table is on the north edge at the west
-  with pins down, the background pair in the north-east corner, and the
-  output FIFO pair in the south-east corner with the output stage in its
+  to the pins, the macros' tie cells in the second row, the buffers at the
+  channel's ends (below) and the repeaters of nets whose loads all lie in the
   channel.
-* Pixel pins are on the west edge at the line-buffer channels, the point
-  port on the east edge at the FIFO channel, and clock, reset, test and scan
-  pins on the south edge under the stack.
+* A net that enters a channel gets one buffer at the channel's east end,
+  which drives that channel's bank pins. A capture register drives its loads
+  outside the channel through a buffer at the east end, with a repeater
+  halfway when it stands more than 300 um in. The pixel ports' buffers stand
+  at their channel's west end and drive a buffer at its east end. These
+  buffers are fixed. Left to the repairs, buffers meant for a channel were
+  legalized out of the fence and back, and one write-data bit went through
+  80 buffers.
+* The lanes, the ridge filter, threshold and extraction fill the area east of
+  the column. The row table stands on the north edge east of the column,
+  past a 40 um street, as a facing pair around a 60 um channel: an entry
+  bit chooses between the two macros' ``A_DOUT`` pins of one bit, which
+  then stand across the channel from each other (side by side they stood
+  437 um apart, and the read was the worst setup path). The background pair
+  stands on the east edge midway between the FIFO pair and the north edge,
+  its channel open to the threshold's logic. The output FIFO pair stays in
+  the south-east corner with the output stage in its channel.
+* Pixel pins are on the west edge at the two middle channels' west ends
+  (``pix_data[15:0]`` at the second channel, the rest at the third), the
+  point port on the east edge at the FIFO channel, and clock, reset, test and
+  scan pins on the south edge midway between the column and the FIFO pair.
 
-The floorplan script places the macros 10 um from the core edge. The stack
-and the macros around it then take these sizes:
+The floorplan script places the macros 10 um from the core edge; the rows
+cover 1,508.22 um of height. The column and the macros around it take these
+sizes:
 
 .. list-table::
    :header-rows: 1
@@ -1056,42 +1079,81 @@ and the macros around it then take these sizes:
    * - Item
      - Derivation (um)
      - Size (um)
-   * - Line-buffer stack, height
-     - 2 x (2 x 136.97 + 100) + 40
-     - 787.88
-   * - Line-buffer stack, width
-     - 2 x 702.83 + 20
-     - 1,425.66
+   * - Line-buffer channel
+     - (1,508.22 - 2 x 10 - 8 x 136.97 - 3 x 8) / 4, to 0.01 um
+     - 92.11
+   * - Line-buffer column, height
+     - 8 x 136.97 + 4 x 92.11 + 3 x 8
+     - 1,488.20
+   * - Line-buffer column, width
+     - one bank
+     - 702.83
+   * - Street between the column and the row table
+     - set
+     - 40
+   * - Row table pair with its channel
+     - 2 x 118.78 + 60
+     - 297.56
    * - FIFO pair with its channel
      - 2 x 136.97 + 100
      - 373.94
-   * - Stack base above the core edge
-     - 10 + 373.94 + 20
-     - 403.94
-   * - Row table's lower edge above the stack
-     - 1,513.58 - 10 - 118.78 - 403.94 - 787.88
-     - 192.98
    * - Background pair with its channel
      - 2 x 118.78 + 80
      - 317.56
-   * - Stack's east edge to the background pair
-     - 2,290.40 - 10 - 784.48 - 60 - 1,425.66
-     - 10.26
+   * - Background pair's lower edge above the FIFO pair
+     - (1,508.22 - 10 - 10 - 373.94 - 317.56) / 2
+     - 398.36
 
-The gaps between the pairs and between the columns are blocked for cells and
-carry wires only, since a cell there can reach a channel only over the
-macros. The lower background macro ends 5.8 um below the top of the stack
-and 10.26 um east of it, so little more than the two halos lies between
-them.
+The place-macro command moves a macro by up to 2.7 um to put its pins on
+tracks, and the script reads the macros' edges back from where they landed.
+The slivers of rows between the column and the core's west, south and north
+edges are blocked for cells, since a cell there reaches nothing but over a
+macro.
 
-The reset and the scan enable are driven by balanced trees of eight loads a
-buffer, built after the first placement. Every port has a buffer.
+The floorplan study (run record 10) laid out this arrangement and one that
+keeps two columns, with 72 um streets between the columns and between the
+pairs for repeaters and Metal5 supply stripes every 40 um over the banks, to
+global route. The column gave no connection of scan, the trees, the capture
+registers or the clock across a bank, 3 global-routing edges over the
+adjusted capacity against 423, a worst slew of 0.64 ns against 1.41 ns on the
+corrected estimate at the slow corner, and +0.18 ns of setup against
+-0.87 ns.
+
+The reset and the scan enable are driven by trees of eight loads a buffer
+at most, built after the first placement. A leaf groups only loads of one
+channel or of the open area, and a buffer's loads lie within 150 um at the
+leaves and twice that at each level above, under one root buffer, so that
+no branch is long and none runs over a bank. Every port has a buffer.
 
 Macros are placed by a script that finds them by cell name, in R0 or MX only,
 with 4 um halos. The CI floorplan check holds the placed layout to the
 outline, utilization, keep-outs, pin sides, macro orientation, the facing
 pairs with channels of 80 to 100 um, the scan chains and the layers, and
-reports utilization by region, which must stay under 60%.
+reports utilization by region, which must stay under 60%. The traffic count
+(``scripts/stack_traffic.py --strict``) fails if a scan connection or a tree
+branch crosses a bank.
+
+Repair targets
+--------------
+
+Revision A's own limit is 1.2 ns of slew, but its flow repairs to revision
+B's 0.8 ns, so that B's ECO is spent on hold. Repair in placement, clock
+tree and global routing keeps 20% of margin (0.64 ns), and the repair rounds
+after routing 25%. Every stage that estimates or extracts parasitics does so
+as sign-off does: the placement and global-routing estimates take the
+platform's layer resistance and capacitance with sign-off's scaling of the
+capacitance (1.12 at the slow corner, 0.88 at the fast one) and the
+technology LEF's via resistance (20 ohm a cut on Via1 to Via4, ten times the
+platform's), and the rounds after routing read the extraction at those
+corners.
+
+Repair leaves no wire longer than 400 um between a driver and its loads. The
+weakest driver that repair leaves on a net is about a sg13g2_buf_1, whose
+output slews 0.55 ns into 86 fF at the slow corner (6.2 ns/pF). On Metal3 at
+that corner (1.54 ohm/um and 0.205 fF/um), 400 um of wire is 82 fF at the
+driver and 0.9 x r x c x L^2 = 0.045 ns more along the wire, 0.59 ns in
+all, within 0.6 ns. A sg13g2_buf_2 reaches the same at 680 um and a
+sg13g2_buf_4 at 960 um.
 
 Routing and power
 -----------------
@@ -1121,40 +1183,50 @@ in the table of runs, and testbench runs are named by their plusarg.
    * - Logic size
      - about 32,000 cells planned
      - 25,604 logic cells, 4,888 flops
-     - run 01, sign-off check size in run 05
+     - run 01, sign-off check size in run 11
    * - Outline
      - 2,330.40 x 1,553.58 um at 52%
-     - 52.0% at the floorplan, 53.7% placed, 55.2% routed
-     - floorplan check, sign-off check goals in run 05
+     - 52.0% at the floorplan, 53.8% placed, 55.0% routed
+     - floorplan check, sign-off check goals in run 11
    * - Line-buffer channels
-     - 100 um, fenced
-     - no global-routing overflow, no router violation, placed regions at
-       20.3%, 35.3% and 30.9%
-     - runs 03 to 05, floorplan check
+     - 92.11 um, fenced, open to the east
+     - 2 global-routing edges over the adjusted capacity and none over the
+       tracks, no router violation, no connection across a bank
+     - runs 10e and 11, traffic count, floorplan check
    * - SRAM read and register paths, slow corner
      - 1.13 ns and 0.85 ns left
-     - worst setup slack +0.486 ns (row-table ``A_DOUT`` to ``entry_q``)
-     - sign-off check slack in run 05
+     - worst setup slack +0.543 ns (``pt_ready`` into the output FIFO);
+       the row-table read, 1.0's worst path, is no longer the worst
+     - sign-off check slack in run 11
+   * - Line-buffer read clock
+     - 0 to 0.4 ns ahead of its capture registers
+     - 0.047 to 0.335 ns ahead at the slow corner, 0.026 to 0.135 ns at the
+       fast one
+     - clock skew check in run 11
+   * - Slew in revision A's flow
+     - repaired to 0.8 ns with margin
+     - worst 0.637 ns on sign-off's parasitics at the slow corner
+     - slew check (``scripts/slew_nets.tcl``) in run 11
    * - ``pt_valid``, ``pt_data``, slow corner
      - 2.4 ns
-     - output setup slack +1.442 ns
-     - sign-off check slack in run 05
+     - output setup slack +1.322 ns
+     - sign-off check slack in run 11
    * - Port registers about the mean arrival
      - no budget of their own
-     - 0.151 ns at the slow corner (limit 0.5 ns)
-     - sign-off check clocks in run 05
+     - 0.078 ns at the slow corner (limit 0.5 ns)
+     - sign-off check clocks in run 11
    * - Row setup
      - 28 cycles (limit 32)
      - no interval below 27 cycles from read to ``row_go``
-     - assertion in ``lmd_row_setup``, every bench run of run 05
+     - assertion in ``lmd_row_setup``, every bench run of run 11
    * - Throughput (``row_cycles``)
      - 128 a row, 250 at most
      - 129
-     - +test=workload, sign-off check goals in runs 05 and 06
+     - +test=workload, sign-off check goals in run 11
    * - Static IR drop
      - 3% per rail
-     - 0.264% (``VSS``)
-     - sign-off check ir in run 05
+     - 0.655% (``VDD``)
+     - sign-off check ir in run 11
 
 Checking against the model
 ==========================

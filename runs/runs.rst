@@ -160,3 +160,60 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 657,410, 663,294
+   * - 10a
+     - Line buffer as one column on the west edge, first trial
+       (study, dropped)
+     - global route
+     - -14.90
+     - -176.85
+     - -0.01
+     - 0 (1 edge over adjusted capacity)
+     - n/a
+     - n/a
+   * - 10b
+     - Two columns with 72 um streets, first trial (study, dropped)
+     - global route
+     - -0.92
+     - -5.30
+     - +0.01
+     - 0 (685 edges over adjusted capacity)
+     - n/a
+     - n/a
+   * - 10c
+     - Column with buffers at the channels' ends (study, commit 2c210fd)
+     - global route
+     - +0.18
+     - 0.00
+     - +0.06
+     - 0 (3 edges over adjusted capacity)
+     - n/a
+     - n/a
+   * - 10d
+     - Streets with the same buffers (study, commit 2c210fd, dropped)
+     - global route
+     - -0.87
+     - -21.05
+     - -0.03
+     - 0 (423 edges over adjusted capacity)
+     - n/a
+     - n/a
+   * - 10e
+     - 10c after the review (study, commit 64dff99)
+     - global route
+     - +0.33
+     - 0.00
+     - +0.07
+     - 0 (2 edges over adjusted capacity)
+     - n/a
+     - n/a
+   * - 11
+     - Release 1.1 layout: column floorplan after the review, row table
+       facing, setup repaired to a margin after routing; revision B by the
+       same ECO (sign-off; A then B)
+     - GDS
+     - +0.543, +0.543
+     - 0.00
+     - +0.073, +0.070
+     - 0
+     - 0
+     - 652,876, 653,453
