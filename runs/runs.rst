@@ -217,3 +217,13 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 652,876, 653,453
+   * - 12
+     - Release 1.1: ``make signoff`` from a clean checkout of 77120cd, both
+       revisions, then ``signoff run --release`` on each (sign-off; A then B)
+     - GDS
+     - +0.543, +0.543
+     - 0.00
+     - +0.073, +0.070
+     - 0
+     - 0
+     - 652,876, 653,453
