@@ -18,7 +18,7 @@ Four trials found the cause, one step at a time:
 
 * Fencing the whole line-buffer module into the channels pulled its window
   logic, which joins both pairs, over the macros: 1,415 nets had to cross the
-  40 um gap between the pairs against 668 tracks (GRT-1285).
+  40 um gap between the pairs against 668 tracks (the global router's report).
 * Fencing only the capture registers, with blockages in the gaps of the
   stack, left the SRAMs' constant inputs on tie cells outside the channels:
   2,516 nets crossed the stack's edge, 622 of them tie nets.

@@ -227,3 +227,13 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 652,876, 653,453
+   * - 13
+     - SRAM grid halo of 2 um, with three ways to keep the banks' read
+       clocks inside the budget (dropped; read clock outside it)
+     - signoff timing
+     - +0.641 (A)
+     - 0.00
+     - +0.073
+     - 0
+     - 0
+     - 650,257
