@@ -49,7 +49,7 @@ $(ARRANGEMENT): FORCE
 
 $(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_COMMON) $(ARRANGEMENT) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
-$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
+$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
@@ -73,9 +73,12 @@ $(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/8_final.odb flow/gds.py
 
 # Layout picture of the latest stage
 PICTURE_STAGE ?= 8_final
+PICTURE_PNG ?= doc/layout.png
+PICTURE_KEEP ?=
 picture: $(FLOW_OUT)/$(PICTURE_STAGE).odb
-	PICTURE_DEF=$(CURDIR)/$(FLOW_OUT)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/doc/layout.png \
-	PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl
+	PICTURE_DEF=$(CURDIR)/$(FLOW_OUT)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/$(PICTURE_PNG) \
+	PICTURE_KEEP='$(PICTURE_KEEP)' PICTURE_RESOLUTION=2.5 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_splash flow/picture.tcl
 
 # Floorplan and scan targets held by the placed design, and no connection
 # across the line-buffer stack

@@ -1155,6 +1155,82 @@ driver and 0.9 x r x c x L^2 = 0.045 ns more along the wire, 0.59 ns in
 all, within 0.6 ns. A sg13g2_buf_2 reaches the same at 680 um and a
 sg13g2_buf_4 at 960 um.
 
+Spare cells
+-----------
+
+The base layout of revisions A and B carries spare cells, so that a
+functional change found after the base masks are fixed can be made in metal
+and via layers alone. Revision B1 is such a change. The population follows a
+rule that does not depend on any change, and ``flow/spares.tcl`` applies it
+after the first global placement.
+
+The count is 2% of the logic cells of the first placement (the middle of the
+1 to 3% that is common practice), rounded up to whole clusters of one mix. A
+late fix of this block's kind, such as a new status field, a count or one
+more condition on a packet, touches one to three registers and their input
+cones, some 10 flops and 30 gates. At 135 MHz such a fix can use the two or
+three clusters nearest the logic it changes, so three clusters must hold it.
+With 25,277 logic cells the rule gives 19 clusters, 532 spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - In a cluster
+     - Use
+   * - sg13g2_sdfrbp_1
+     - 4
+     - register with reset, about the share of flops in the logic (19%)
+   * - sg13g2_nand2_2, sg13g2_nor2_2
+     - 4 each
+     - two-input logic
+   * - sg13g2_a21oi_2, sg13g2_o21ai_1
+     - 2 each
+     - and-or and or-and terms
+   * - sg13g2_xor2_1
+     - 2
+     - comparisons and parity
+   * - sg13g2_mux2_2
+     - 2
+     - selections and load enables
+   * - sg13g2_inv_2
+     - 4
+     - inversions
+   * - sg13g2_buf_4
+     - 2
+     - repeaters, 960 um of reach at 0.6 ns (see `Repair targets`_)
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - hold delay
+
+Clusters stand where the logic is. The logic cells are grouped by nearest
+cluster, weighted by area (twelve rounds of k-means, started from the cell
+nearest the middle and then from the cell farthest from every chosen
+start), and each cluster is placed as a block of six rows (50.88 x 22.68 um)
+at the nearest free place to the middle of its group, clear of fixed cells,
+the macros and the line-buffer channels. The channels are full and fenced,
+so the capture registers are served by the clusters east of the stack. In
+the first layout (run record 14) the farthest logic cell is 285 um from a
+cluster, and the farthest capture register 217 um.
+
+Every spare has its own sg13g2_tielo on all of its data inputs, so that a
+change cuts only that tie's net and no other spare's wiring. With its inputs
+at 0 a NAND, NOR, AOI or OAI gate and an inverter drive 1, the rest drive 0,
+and every output is open. The spare flops are clocked from the clock port
+as ungated sinks of the tree, reset by the block's synchronized reset, and
+scan enabled and chained by location like every other flop, so a change
+alters none of the tree, the reset tree or the chains. A spare flop's
+output carries only its chain, and its data input is tied. The gates and
+ties are kept from the repairs (dont_touch). The flops are not, because the
+tree builder must take them. Instances are named ``spare_NN_KIND_INDEX``,
+their ties ``..._tie`` and the tie nets ``..._low``.
+
+Sign-off's structure check takes instances named ``spare_`` as spares and
+reports no constant output or unread input for them, and an allowance that
+matches no finding fails that check. The configurations therefore list no
+allowance for the spares (run record 14).
+
 Routing and power
 -----------------
 

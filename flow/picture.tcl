@@ -20,4 +20,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         odb::dbInst_destroy $inst
     }
 }
+# Keep only the standard cells that a pattern names, such as the spares
+if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_KEEP) [$inst getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

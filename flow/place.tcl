@@ -20,6 +20,10 @@ source $::env(FLOW_DIR)/channel_ports.tcl
 # the high-fanout nets sit
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# Put the spare cells where the logic is, ahead of the chains, so that the
+# spare flops join them
+source $::env(FLOW_DIR)/spares.tcl
+
 # Stitch the chains by location, build the trees of the high-fanout nets,
 # and place again from there with timing
 source $::env(FLOW_DIR)/scan_stitch.tcl
