@@ -47,7 +47,13 @@ if {[info exists ::env(RTL_INCLUDE)]} {
         lappend include_options -include $folder
     }
 }
-read_rtl -top $top {*}$include_options {*}$::env(RTL_FILES)
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach name $::env(RTL_DEFINES) {
+        lappend define_options -define $name=1
+    }
+}
+read_rtl -top $top {*}$include_options {*}$define_options {*}$::env(RTL_FILES)
 
 # Keep every register of the RTL under its own name and value, so that the
 # sign-off comparison with the RTL can pair them

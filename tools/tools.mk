@@ -19,16 +19,18 @@ SIM := poppy sim -nospecify --seed 1
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+RTL_DEFINES ?=
 
 $(SYNTH_NETLIST) $(SYNTH_DIR)/stats.txt &: $(RTL_FILES) $(SDC) tools/synth.tcl tools/macro_wrappers.tcl
 	@mkdir -p $(SYNTH_DIR)
 	@rm -f $(SYNTH_NETLIST) $(SYNTH_DIR)/stats.txt
 	@gatesyn elab --top $(TOP) --keep-hier $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	    $(addprefix -D ,$(RTL_DEFINES)) \
 	    -o $(SYNTH_DIR)/hierarchy.v $(RTL_FILES) > $(SYNTH_DIR)/hierarchy.log 2>&1 \
 	    || { cat $(SYNTH_DIR)/hierarchy.log; exit 1; }
 	@tclsh tools/macro_wrappers.tcl $(SYNTH_DIR)/hierarchy.v $(TOP) $(SYNTH_DIR)/flatten.txt $(SRAM_MASTERS)
-	@echo "synth: gatesyn on $(words $(RTL_FILES)) files, log in $(SYNTH_DIR)/synth.log"
-	@{ TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" SDC=$(SDC) THREADS=$(THREADS) \
+	@echo "synth: gatesyn on $(words $(RTL_FILES)) files$(if $(RTL_DEFINES), with $(RTL_DEFINES)), log in $(SYNTH_DIR)/synth.log"
+	@{ TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" SDC=$(SDC) THREADS=$(THREADS) \
 	   SYNTH_DIR=$(SYNTH_DIR) SYNTH_FLATTEN=$(SYNTH_DIR)/flatten.txt gatesyn tools/synth.tcl 2>&1; \
 	   echo $$? > $(SYNTH_DIR)/status; } \
 	   | tee $(SYNTH_DIR)/synth.log | grep -E '^(synth:|ERROR|Note: \[FLOW-04)' || true
@@ -51,7 +53,7 @@ equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: reference from $(words $(RTL_FILES)) RTL files"
-	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) \
+	@gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix -D ,$(RTL_DEFINES)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/reference.found -o $(EQ_DIR)/in/reference.v \
 	    $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 || { cat $(EQ_DIR)/reference.log; exit 1; }
 	@echo "eqcheck: candidate $(EQ_NETLIST) without scan_out"
@@ -70,7 +72,8 @@ XCHECK_DESIGN := $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),$(RTL_FILES))
 
 xcheck: $(XCHECK_DESIGN) tests/xcheck/lmd_reset_x_tb.sv
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(addprefix -I ,$(RTL_INCLUDE)) $(KIT_MODELS) $(XCHECK_DESIGN) tests/xcheck/lmd_reset_x_tb.sv \
+	@printf '%s\n' $(addprefix -I ,$(RTL_INCLUDE)) $(addprefix -D ,$(RTL_DEFINES)) $(KIT_MODELS) $(XCHECK_DESIGN) \
+	    tests/xcheck/lmd_reset_x_tb.sv \
 	    > $(XCHECK_DIR)/files.f
 	@echo "xcheck: four-state reset check on $(if $(XCHECK_NETLIST),$(XCHECK_NETLIST),the RTL)"
 	@$(SIM) -f $(XCHECK_DIR)/files.f --top lmd_reset_x_tb $(XCHECK_PLUSARGS) > $(XCHECK_DIR)/sim.log 2>&1; \
