@@ -14,7 +14,7 @@ export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b project-checks early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b synth-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -157,6 +157,15 @@ $(FLOW_B)/8_final.gds: $(FLOW_B)/8_final.odb flow/gds.py
 
 signoff-b: eco-b
 	signoff run signoff/lmd_b.toml
+
+# Revision B1: the RTL with the trailer flags switched on, synthesized
+# apart for the metal-only ECO on revision B
+B1_DEFINES := LMD_CONFIG_FLAGS
+SYNTH_B1 := $(BUILD)/synth_b1/$(TOP).v
+ifeq ($(RTL_DEFINES),)
+synth-b1: FORCE
+	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_DEFINES=$(B1_DEFINES)
+endif
 
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports
