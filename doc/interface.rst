@@ -118,6 +118,12 @@ port can move one word every cycle. ``pt_data[63:62]`` tells a record
 (2'b01) from a trailer (2'b10). ``pt_data`` is unspecified while ``pt_valid``
 is low.
 
+In revision B1 trailer bits 2, 3 and 4 tell you that a camera, threshold or
+row-table packet was accepted in the frame, so that you can see in which frame
+a configuration arrived. Revisions A and B send these bits as 0. Bits [7:5]
+are 0 in every revision. The specification, section Status trailer, gives the
+frame in which each flag is set.
+
 Reset at the ports
 ------------------
 
@@ -433,8 +439,10 @@ in the same cycle or in an order that matters, and gives the outcome.
      - The header decides. A packet refused at its header stays refused.
    * - Camera or threshold packet against ``pix_sof``
      - A packet whose check beat is accepted before the ``pix_sof`` beat,
-       even in the cycle before, takes effect at that ``pix_sof``. A packet
-       cut by ``pix_sof`` is rejected and counted in the frame that ends.
+       even in the cycle before, takes effect at that ``pix_sof``, and in
+       revision B1 its flag is set in the trailer of the frame that ends
+       there. A packet cut by ``pix_sof`` is rejected and counted in the
+       frame that ends.
    * - ``pix_sof`` against a row in progress
      - Every row between its go and its end (its end out of the extraction
        queue, background word written) is cancelled, also one that has

@@ -796,9 +796,18 @@ next ``pix_sof``. Counts saturate at the largest value of their field.
    * - [13:8]
      - overruns
      - late rows and rows cancelled by line ``y`` + 4
-   * - [7:2]
+   * - [7:5]
      - reserved
      - 0
+   * - [4]
+     - table_accepted
+     - a row-table packet was accepted in the frame (revision B1)
+   * - [3]
+     - threshold_accepted
+     - a threshold packet was accepted in the frame (revision B1)
+   * - [2]
+     - camera_accepted
+     - a camera packet was accepted in the frame (revision B1)
    * - [1]
      - bg_default
      - the frame was enabled and its sampled ``bg_valid`` was 0
@@ -811,6 +820,37 @@ after the frame's ``pix_sof`` up to and including the next ``pix_sof``, so the
 early-``pix_sof`` error, a packet cut by ``pix_sof`` and the rows cancelled at
 ``pix_sof`` count in the frame that ends there. Records discarded with a
 cancelled row are not counted as dropped.
+
+The three accepted flags follow the same rule. A packet counts as accepted in
+the cycle of its check beat, when every condition in `Acceptance`_ holds, and
+its flag is set in the trailer of the frame in which that beat arrives. A
+``pix_sof`` ends any packet, so the check beat always comes before the next
+``pix_sof`` beat. A check beat in the cycle just before the ``pix_sof`` beat
+therefore still sets its flag in the trailer of the frame that ends at that
+``pix_sof``, although a camera or threshold packet takes effect only in the
+new frame. A row-table packet sets its flag when it is accepted, whether or
+not it completes the table (for example the upper half sent before the lower
+one). A packet that is not accepted sets no flag. This includes a camera
+packet that fails only its field checks and a row-table packet refused at its
+header while rows are running. A disabled frame reports its flags as an
+enabled one does. Reset clears the flags, and since the frame that runs at
+reset sends no trailer, a packet accepted before reset never shows in any
+trailer.
+
+The RTL builds the flags only when the define ``LMD_CONFIG_FLAGS`` is set,
+which is the case in revision B1 alone. The reference model and the testbench
+read the same define.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - Trailer bits [7:2]
+   * - A, B
+     - always 0
+   * - B1
+     - [4:2] as above, [7:5] always 0
 
 Output FIFO and back-pressure
 =============================
@@ -828,8 +868,8 @@ point port.
   frame, and the waiting trailer is written as soon as ``free`` >= 1.
 * A trailer that finds another waiting merges into it. Counts are added
   (saturating), ``merged`` becomes the waiting value plus one plus the new
-  trailer's own ``merged``, the flags are ORed, and the frame number stays
-  the waiting one's.
+  trailer's own ``merged``, the flags (bits [4:0]) are ORed, and the frame
+  number stays the waiting one's.
 
 So the records that the port delivers are, frame by frame, an in-order
 subsequence of the records that the model produces, and for every frame the
