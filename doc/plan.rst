@@ -1278,7 +1278,23 @@ The macros block Metal1 to Metal4, so signals cross them on Metal5 and
 TopMetal1 only. Signal routing stops at TopMetal1, and TopMetal2 is left to
 the chip. The power grid has Metal1 rails, Metal5 stripes that cross every
 macro's Metal4 supply pins, and TopMetal1 straps that are the block's supply
-pins. Static IR drop stays within 3% per rail. The drops of the block and
+pins. Static IR drop stays within 3% per rail.
+
+The macros' grid reaches 4 um beyond each macro on its pin sides and 3 um
+above and below it. The rows are cut 4 um from each macro, and the grid
+builder keeps the core grid's vias about 0.25 um clear of the macros' grid,
+so with 4 um on every side the first row's outer rail beside five macros
+fell within that reach, depending on where the 3.78 um row pitch met the
+macro's edge, and got no via up to the straps. At 3 um every such rail
+keeps its vias (run record 15).
+
+The street between the line-buffer column and the row table holds 31.68 um
+of rows, less than the 34 um that a ``VSS`` and a ``VDD`` strap of 4 um at
+30 um apart need, so only the ``VSS`` strap at x = 760.16 um reaches it. The
+grid builder therefore adds a short ``VDD`` strap in the street, at
+x = 744.74 um, in two pieces beside the two row-table macros. They feed the
+buffers and flops in the street and are supply pins like the other straps.
+Removing them would need a wider street, a change of the floorplan. The drops of the block and
 the chip add, so the block's own share is stated in the integration notes,
 section Power.
 
