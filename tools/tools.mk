@@ -102,3 +102,10 @@ include tools/revision_eq.mk
 
 # Equivalence proofs of surviving mutants
 include tools/mutant_proof.mk
+
+# Mapping of a metal-only ECO's cones onto the given cells alone:
+# $(call ECO_MAP,CONES.v,MAPPED.v,CELLS)
+ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_MAP = gatesyn --top eco_cones --lib $(ECO_LIB) \
+    $$(grep -o 'cell *( *"\?sg13g2_[a-z0-9_]*' $(ECO_LIB) | sed 's/.*( *"\?//' | grep -vxF -e $(subst $() , -e ,$(strip $(3))) | sed 's/^/--dont-use /') \
+    -o $(2) $(1) > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }
