@@ -14,7 +14,7 @@ export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b synth-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b synth-b1 eco-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -166,6 +166,46 @@ ifeq ($(RTL_DEFINES),)
 synth-b1: FORCE
 	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_DEFINES=$(B1_DEFINES)
 endif
+
+# Revision B1: a metal-only ECO on revision B's routed layout. The changed
+# registers' cones of B1's RTL are mapped onto the spare types, given
+# spares near their logic, and routed on Metal1 to Metal3 with every other
+# wire held. A spare whose pins the held wires block is left out, and a
+# held net on those layers alone that blocks one may move; the routing is
+# then tried again.
+FLOW_B1 := $(BUILD)/flow_b1
+ECO_SPARE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_2 \
+                   sg13g2_inv_2 sg13g2_buf_4
+ECO_SIMPLE_CELLS := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2 sg13g2_inv_2 sg13g2_buf_4
+ECO_B1_SCRIPTS := scripts/eco_netlist.py scripts/eco_cones.py scripts/eco_patch.py scripts/eco_route_def.py \
+                  flow/eco_b1_patch.tcl flow/eco_b1_route.tcl flow/eco_b1.tcl
+ECO_B1_ENV = BUILD_DIR=$(CURDIR)/$(FLOW_B1) ECO_START=$(CURDIR)/$(FLOW_B)/8_final.odb ECO_PATCH=$(CURDIR)/$(FLOW_B1)/patch.tcl
+eco-b1: $(FLOW_B1)/8_final.gds
+$(FLOW_B1)/8_final.sum: synth-b1 $(FLOW_B)/8_final.odb $(ECO_B1_SCRIPTS) $(FLOW_COMMON) FORCE
+	@mkdir -p $(FLOW_B1)
+	@sha256sum $(SYNTH_B1) $(filter-out synth-b1 FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage eco_b1: inputs changed"; fi
+$(FLOW_B1)/8_final.odb: $(FLOW_B1)/8_final.sum
+	rm -f $(FLOW_B1)/movable.txt $(FLOW_B1)/excluded.txt
+	python3 scripts/eco_cones.py $(FLOW_B)/8_final.v $(SYNTH_B1) $(FLOW_B1) $(SLOW_LIBS)
+	$(call ECO_MAP,$(FLOW_B1)/cones.v,$(FLOW_B1)/mapped_all.v,$(ECO_SPARE_CELLS))
+	$(call ECO_MAP,$(FLOW_B1)/cones.v,$(FLOW_B1)/mapped_simple.v,$(ECO_SIMPLE_CELLS))
+	@status=1; for pass in 1 2 3 4 5 6; do \
+	    echo "eco_b1: pass $$pass"; \
+	    python3 scripts/eco_patch.py $(FLOW_B)/8_final.v $(FLOW_B)/8_final.def $(FLOW_B1) $(FLOW_B1)/patch.tcl \
+	        $(SLOW_LIBS) -- $(FLOW_B1)/mapped_all.v $(FLOW_B1)/mapped_simple.v || exit 1; \
+	    $(ECO_B1_ENV) $(call PNR_RUN,$(FLOW_B1)/eco_patch.log,flow/eco_b1_patch.tcl) > /dev/null || exit 1; \
+	    grep '^eco_b1:' $(FLOW_B1)/eco_patch.log; \
+	    python3 scripts/eco_route_def.py hold $(FLOW_B1)/eco_patched.def $(FLOW_B1)/eco_held.def $(FLOW_B1) || exit 1; \
+	    $(ECO_B1_ENV) $(call PNR_RUN,$(FLOW_B1)/eco_route.log,flow/eco_b1_route.tcl) > /dev/null || exit 1; \
+	    python3 scripts/eco_route_def.py check $(FLOW_B1)/eco_routed.def $(FLOW_B1)/eco_route_drc.rpt $(FLOW_B1); \
+	    status=$$?; test $$status = 3 || break; \
+	done; test $$status = 0
+	python3 scripts/eco_route_def.py splice $(FLOW_B)/8_final.def $(FLOW_B1)/eco_routed.def $(FLOW_B1)/eco_final.def $(FLOW_B1)
+	$(ECO_B1_ENV) $(call PNR_RUN,$(FLOW_B1)/eco_b1.log,flow/eco_b1.tcl) > /dev/null
+	@grep -E '^(worst|tns)' $(FLOW_B1)/eco_b1.log
+$(FLOW_B1)/8_final.gds: $(FLOW_B1)/8_final.odb flow/gds.py
+	python3 flow/gds.py $(FLOW_B1)/8_final.def $@
 
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports

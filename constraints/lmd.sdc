@@ -9,8 +9,8 @@ if {[info exists ::SIGNOFF_MODE]} {
     set lmd_mode $::SIGNOFF_MODE
 }
 
-# Revision B keeps the clock and budgets, with a larger hold margin and
-# faster edges for the aging guard band
+# Revision B, and B1 on it, keep the clock and budgets, with a larger hold
+# margin and faster edges for the aging guard band
 set lmd_revision A
 if {[info exists ::env(LMD_REVISION)]} {
     set lmd_revision $::env(LMD_REVISION)
@@ -18,7 +18,7 @@ if {[info exists ::env(LMD_REVISION)]} {
 if {[info exists ::LMD_REVISION]} {
     set lmd_revision $::LMD_REVISION
 }
-if {$lmd_revision eq "B"} {
+if {$lmd_revision in {B B1}} {
     set lmd_hold_margin 0.06
     set lmd_max_slew 0.8
 } else {

@@ -1298,6 +1298,53 @@ Removing them would need a wider street, a change of the floorplan. The drops of
 the chip add, so the block's own share is stated in the integration notes,
 section Power.
 
+Revision B1
+===========
+
+Revision B1 is revision B with the trailer flags (`Status trailer`_), made
+as a metal-only ECO on revision B's routed layout: the same cells in the
+same places, fill included, with only the wires of Metal1 to Metal3 and
+the vias between them changed. ``make eco-b1`` runs these steps from the
+RTL with ``LMD_CONFIG_FLAGS`` set:
+
+#. The RTL is synthesized with the define, by the same script as A's.
+#. ``scripts/eco_cones.py`` simulates revision B's routed netlist and the
+   new netlist on the same 2,048 random values of their registers (matched
+   by name), macro outputs and inputs. A register or macro input whose
+   value differs from B's is a changed point, and so is every input of a
+   register that B lacks. Each changed point's input cone is traced back
+   in the new netlist until a net whose values, or their complement, some
+   net of B carries, so that the patch reuses B's logic. A register output
+   is taken from its free pin (``Q`` or ``Q_N``) where B leaves one.
+#. Synthesis maps the cones onto the spare types in two ways: with every
+   spare gate type, and with two-input gates, multiplexers and inverters
+   alone.
+#. ``scripts/eco_patch.py`` gives each mapped cell and each new register a
+   spare of its type, near the logic that it joins, keeps the mapping with
+   less estimated wire, and adds spare buffers: one beside each changed
+   SRAM input, where B had its own driver, one where a base net would pass
+   the kit's fanout of 8, and one (or two inverters) beside the driver of
+   any net longer than that driver's reach. A changed point that B reaches
+   through a chain of one-load buffers (hold and slew buffers) is taken up
+   the chain as far as the net that it leaves lies on Metal1 to Metal3, so
+   the chain stays and that net's wires can go.
+#. The patch is applied to B's database, and every net that it does not
+   touch is written with fixed wires. The router then works on the new
+   nets and the nets that lose pins, and adds branches to the base nets
+   that gain pins, on Metal1 to Metal3 alone. Where a held wire blocks a
+   spare's pin, the held net is let move if its wires lie on Metal1 to
+   Metal3, and the spare is left out otherwise, and the routing is tried
+   again (up to six times).
+#. The routed DEF gets B's wire types back, and ``splice`` fails if any
+   wire differs on a frozen layer or any cell, pin or supply wire differs.
+
+The changed masks are Metal1, Via1, Metal2, Via2 and Metal3. Metal4 and
+above, Via3 and above, and every base layer are held, and sign-off's frozen
+check compares them with revision B (``signoff/lmd_b1.toml``). A first
+route with every layer open (run record 16) put branches on Metal4, Metal5
+and TopMetal1 and moved 15 untouched nets on those layers to make way, so
+that eleven masks changed.
+
 Results
 =======
 
