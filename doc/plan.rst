@@ -1205,54 +1205,82 @@ rule that does not depend on any change, and ``flow/spares.tcl`` applies it
 after the first global placement.
 
 The count is 2% of the logic cells of the first placement (the middle of the
-1 to 3% that is common practice), rounded up to whole clusters of one mix. A
-late fix of this block's kind, such as a new status field, a count or one
-more condition on a packet, touches one to three registers and their input
-cones, some 10 flops and 30 gates. At 135 MHz such a fix can use the two or
-three clusters nearest the logic it changes, so three clusters must hold it.
-With 25,277 logic cells the rule gives 19 clusters, 532 spare cells.
+1 to 3% that is common practice), rounded up to whole clusters. A cluster
+holds 30 spares: 24 logic spares shared among the classes of the design's
+own logic in proportion to its cells, two of each class at least, with the
+largest remainders rounded up, and four buffers and two delay cells that
+serve as repeaters and hold delay. With 25,526 logic cells (run record 15)
+the rule gives 18 clusters, 540 spare cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 30 22 12 36
 
-   * - Cell
+   * - Spare cell
+     - Class in the logic
      - In a cluster
-     - Use
+     - Share of the logic cells
    * - sg13g2_sdfrbp_1
+     - flops
      - 4
-     - register with reset, about the share of flops in the logic (19%)
-   * - sg13g2_nand2_2, sg13g2_nor2_2
-     - 4 each
-     - two-input logic
-   * - sg13g2_a21oi_2, sg13g2_o21ai_1
-     - 2 each
-     - and-or and or-and terms
+     - 18.9%
+   * - sg13g2_a21oi_2
+     - and-or (a21oi, a22oi, a221oi, a21o)
+     - 7
+     - 28.3%
+   * - sg13g2_o21ai_1
+     - or-and (o21ai)
+     - 2
+     - 11.4%
+   * - sg13g2_nand2_2
+     - nand and and
+     - 3
+     - 14.7%
+   * - sg13g2_nor2_2
+     - nor and or
+     - 2
+     - 11.2%
    * - sg13g2_xor2_1
+     - xor and xnor
      - 2
-     - comparisons and parity
-   * - sg13g2_mux2_2
-     - 2
-     - selections and load enables
+     - 6.0%
    * - sg13g2_inv_2
-     - 4
-     - inversions
+     - inverters
+     - 2
+     - 9.5%
+   * - sg13g2_mux2_2
+     - multiplexers
+     - 2
+     - 0.0%
    * - sg13g2_buf_4
-     - 2
      - repeaters, 960 um of reach at 0.6 ns (see `Repair targets`_)
+     - 4
+     -
    * - sg13g2_dlygate4sd3_1
-     - 2
      - hold delay
+     - 2
+     -
 
-Clusters stand where the logic is. The logic cells are grouped by nearest
-cluster, weighted by area (twelve rounds of k-means, started from the cell
-nearest the middle and then from the cell farthest from every chosen
-start), and each cluster is placed as a block of six rows (50.88 x 22.68 um)
-at the nearest free place to the middle of its group, clear of fixed cells,
-the macros and the line-buffer channels. The channels are full and fenced,
-so the capture registers are served by the clusters east of the stack. In
-the first layout (run record 14) the farthest logic cell is 285 um from a
-cluster, and the farthest capture register 217 um.
+``flow/spares.tcl`` prints the shares and the mix that it derives. A late fix
+of this block's kind, such as a new status field, a count or one more
+condition on a packet, touches a few registers and their input cones. How
+many clusters it takes depends on how synthesis maps its cones onto the
+mix: revision B1, 9 registers and 32 to 46 gates, took spares from 11 of
+the 18 clusters (run record 16).
+
+Clusters stand where the logic is. One cluster is held at the east end of
+each line-buffer channel, where its capture registers and fan-out leave it,
+because the channels are full and fenced and no spare fits in them. The
+other clusters group the logic cells by nearest cluster, weighted by area
+(twelve rounds of k-means, started from the cell nearest the middle and then
+from the cell farthest from every chosen start). Each cluster is placed as
+a block of seven rows (52.32 x 26.46 um) at the nearest free place to the
+middle of its group, clear of fixed cells, the macros and the channels. In
+the layout of run record 15 the farthest logic cell outside the channels is
+314 um from a cluster. The farthest capture register, at the west end of a
+channel, is 726 um from one, so that a change of the capture path must run
+its wires along the channel on Metal1 to Metal3, where the banks block
+Metal1 to Metal4.
 
 Every spare has its own sg13g2_tielo on all of its data inputs, so that a
 change cuts only that tie's net and no other spare's wiring. With its inputs
@@ -1320,30 +1348,41 @@ RTL with ``LMD_CONFIG_FLAGS`` set:
    spare gate type, and with two-input gates, multiplexers and inverters
    alone.
 #. ``scripts/eco_patch.py`` gives each mapped cell and each new register a
-   spare of its type, near the logic that it joins, keeps the mapping with
-   less estimated wire, and adds spare buffers: one beside each changed
-   SRAM input, where B had its own driver, one where a base net would pass
-   the kit's fanout of 8, and one (or two inverters) beside the driver of
-   any net longer than that driver's reach. A changed point that B reaches
-   through a chain of one-load buffers (hold and slew buffers) is taken up
-   the chain as far as the net that it leaves lies on Metal1 to Metal3, so
-   the chain stays and that net's wires can go.
+   spare of its type, near the logic that it joins, and keeps the mapping
+   with less estimated wire. A net's estimate counts the loads and wire
+   that a base net already has, and wire past its driver's reach costs ten
+   times its length. Spare buffers are added: one beside each changed SRAM
+   input, where B had its own driver, behind a spare delay cell where that
+   driver was a hold delay; one where a base net would pass the kit's
+   fanout of 8; and one (or two inverters) beside the driver of any net
+   longer than that driver's reach. The reaches follow `Repair targets`_
+   less the detours of wires held to Metal1 to Metal3: 800 um for
+   sg13g2_buf_4, 500 um for the spares of drive 2, 300 um for the flops and
+   250 um for the spares of drive 1. A changed point that B reaches through
+   a chain of one-load buffers (hold and slew buffers) is taken up the chain
+   as far as the net that it leaves lies on Metal1 to Metal3, so the chain
+   stays and that net's wires can go.
 #. The patch is applied to B's database, and every net that it does not
    touch is written with fixed wires. The router then works on the new
    nets and the nets that lose pins, and adds branches to the base nets
    that gain pins, on Metal1 to Metal3 alone. Where a held wire blocks a
    spare's pin, the held net is let move if its wires lie on Metal1 to
-   Metal3, and the spare is left out otherwise, and the routing is tried
-   again (up to six times).
+   Metal3 and it is no clock, reset-tree or scan-enable net, and the spare
+   is left out otherwise, and the routing is tried again (up to six
+   times).
 #. The routed DEF gets B's wire types back, and ``splice`` fails if any
-   wire differs on a frozen layer or any cell, pin or supply wire differs.
+   wire differs on a frozen layer, any cell, pin or supply wire differs, or
+   a clock or tree net gains more than metal patches.
+#. The layout is extracted at sign-off's corners, and the stage fails on
+   any setup, hold, slew, capacitance or fanout miss, since spares alone
+   must close the patch.
 
 The changed masks are Metal1, Via1, Metal2, Via2 and Metal3. Metal4 and
 above, Via3 and above, and every base layer are held, and sign-off's frozen
 check compares them with revision B (``signoff/lmd_b1.toml``). A first
-route with every layer open (run record 16) put branches on Metal4, Metal5
-and TopMetal1 and moved 15 untouched nets on those layers to make way, so
-that eleven masks changed.
+route with every layer open, in the database's own incremental session,
+put branches on Metal4, Metal5 and TopMetal1 and moved 15 untouched nets
+on those layers to make way, so that eleven masks changed (run record 16).
 
 Results
 =======

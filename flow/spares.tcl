@@ -1,53 +1,91 @@
 # Spare cells
 
 # The population follows the rule in the plan, section Spare cells: 2% of
-# the logic cells, in clusters of one fixed mix, placed where the logic is.
+# the logic cells, in clusters of one mix that follows the logic's own,
+# placed where the logic is.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set spare_share 0.02
-set spare_mix {
-    sg13g2_sdfrbp_1       4 flop
-    sg13g2_nand2_2        4 nand2
-    sg13g2_nor2_2         4 nor2
-    sg13g2_a21oi_2        2 aoi21
-    sg13g2_o21ai_1        2 oai21
-    sg13g2_xor2_1         2 xor2
-    sg13g2_mux2_2         2 mux2
-    sg13g2_inv_2          4 inv
-    sg13g2_buf_4          2 buf
-    sg13g2_dlygate4sd3_1  2 delay
-}
-set cluster_size 0
-foreach {master count kind} $spare_mix {
-    incr cluster_size $count
-}
 
-# Collect the cells from the first placement, without ties, port buffers
-# and the channels' fixed cells. The count leaves out synthesis's buffers
-# too, as the logic-cell figure of sign-off does.
+# Collect the cells from the first placement, the fixed capture registers
+# and channel-end buffers included, without ties and port buffers
 set channel_boxes [lmd_channel_boxes]
 set points {}
-set logic_count 0
+set class_counts {}
+set spare_classes {
+    flop  {^sg13g2_s?dfrbp}
+    aoi21 {^sg13g2_a2[12]}
+    oai21 {^sg13g2_o21}
+    nand2 {^sg13g2_(nand|and)}
+    nor2  {^sg13g2_(nor|or)}
+    xor2  {^sg13g2_x(n)?or}
+    inv   {^sg13g2_inv}
+    mux2  {^sg13g2_mux}
+}
+foreach {class pattern} $spare_classes {
+    dict set class_counts $class 0
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed]} continue
-    if {[string match sg13g2_tie* [$master getName]]} continue
+    set master_name [$master getName]
+    if {[$master isBlock] || [string match sg13g2_tie* $master_name]} continue
     if {[string match *input* [$inst getName]] || [string match *output* [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     lappend points [list $x $y $area [expr {[lmd_channel_of $channel_boxes $x $y] >= 0}]]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-        incr logic_count
+    foreach {class pattern} $spare_classes {
+        if {[regexp $pattern $master_name]} {
+            dict incr class_counts $class
+            break
+        }
     }
 }
+set logic_count [tcl::mathop::+ {*}[dict values $class_counts]]
+puts "spares: logic shares [join [lmap {class pattern} $spare_classes {
+    format {%s %.1f%%} $class [expr {100.0 * [dict get $class_counts $class] / $logic_count}]
+}] {, }]"
+
+# Share a cluster's 24 logic spares among the classes as the logic shares
+# its cells, two of each at least, and add four buffers for repeaters and
+# two delay cells for hold
+set slots 24
+set mix {}
+set given 0
+set remainders {}
+foreach {class pattern} $spare_classes {
+    set exact [expr {$slots * double([dict get $class_counts $class]) / $logic_count}]
+    set count [expr {max(2, int($exact))}]
+    dict set mix $class $count
+    incr given $count
+    lappend remainders [list $class [expr {$exact - int($exact)}] [expr {$exact >= 2}]]
+}
+foreach item [lsort -real -decreasing -index 1 $remainders] {
+    if {$given >= $slots} break
+    lassign $item class fraction above_minimum
+    if {!$above_minimum} continue
+    dict incr mix $class
+    incr given
+}
+set spare_masters {
+    flop sg13g2_sdfrbp_1 aoi21 sg13g2_a21oi_2 oai21 sg13g2_o21ai_1 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2
+    xor2 sg13g2_xor2_1 inv sg13g2_inv_2 mux2 sg13g2_mux2_2 buf sg13g2_buf_4 delay sg13g2_dlygate4sd3_1
+}
+dict set mix buf 4
+dict set mix delay 2
+set spare_mix {}
+set cluster_size 0
+dict for {class count} $mix {
+    lappend spare_mix [dict get $spare_masters $class] $count $class
+    incr cluster_size $count
+}
+puts "spares: mix of a cluster: [join [lmap {master count class} $spare_mix { list $count $class }] {, }]"
 set cluster_count [expr {int(ceil($spare_share * $logic_count / $cluster_size))}]
 puts "spares: $logic_count logic cells, $cluster_count clusters of $cluster_size"
 
-# Start the clusters at points spread by farthest-point choice, from the
-# logic cell nearest the area-weighted middle
+# Measure distances and the area-weighted middle of the logic
 proc spare_distance {ax ay bx by} {
     return [expr {hypot($ax - $bx, $ay - $by)}]
 }
@@ -62,39 +100,8 @@ foreach point $points {
 }
 set middle_x [expr {$sum_x / $sum_area}]
 set middle_y [expr {$sum_y / $sum_area}]
-set best ""
-foreach point $points {
-    set distance [spare_distance [lindex $point 0] [lindex $point 1] $middle_x $middle_y]
-    if {$best eq "" || $distance < $best} {
-        set best $distance
-        set centers [list [lrange $point 0 1]]
-    }
-}
-set nearest {}
-foreach point $points {
-    lappend nearest [spare_distance [lindex $point 0] [lindex $point 1] {*}[lindex $centers 0]]
-}
-while {[llength $centers] < $cluster_count} {
-    set far_index 0
-    set far_distance -1
-    set index 0
-    foreach distance $nearest {
-        if {$distance > $far_distance} {
-            set far_distance $distance
-            set far_index $index
-        }
-        incr index
-    }
-    set center [lrange [lindex $points $far_index] 0 1]
-    lappend centers $center
-    set updated {}
-    foreach point $points distance $nearest {
-        lappend updated [expr {min($distance, [spare_distance [lindex $point 0] [lindex $point 1] {*}$center])}]
-    }
-    set nearest $updated
-}
 
-# Move each cluster to the area-weighted middle of the logic it serves
+# Index of the nearest center to a point, and its distance
 proc spare_nearest {centers x y} {
     set best_index 0
     set best ""
@@ -109,6 +116,52 @@ proc spare_nearest {centers x y} {
     }
     return [list $best_index $best]
 }
+
+# Hold one cluster at each line-buffer channel's east end, where the
+# channel's capture registers and fan-out leave it, since no spare fits in
+# the full channels. Start the others from the logic cell nearest the
+# area-weighted middle, then from the cell farthest from every start.
+set centers {}
+foreach box $channel_boxes {
+    lassign $box x0 y0 x1 y1
+    lappend centers [list [expr {$x1 + 30.0 * $dbu}] [expr {($y0 + $y1) / 2.0}]]
+}
+set held_count [llength $centers]
+set best ""
+foreach point $points {
+    if {[lindex $point 3]} continue
+    set distance [spare_distance [lindex $point 0] [lindex $point 1] $middle_x $middle_y]
+    if {$best eq "" || $distance < $best} {
+        set best $distance
+        set start [lrange $point 0 1]
+    }
+}
+lappend centers $start
+set nearest {}
+foreach point $points {
+    lappend nearest [lindex [spare_nearest $centers [lindex $point 0] [lindex $point 1]] 1]
+}
+while {[llength $centers] < $cluster_count} {
+    set far_index 0
+    set far_distance -1
+    set index 0
+    foreach distance $nearest point $points {
+        if {$distance > $far_distance && ![lindex $point 3]} {
+            set far_distance $distance
+            set far_index $index
+        }
+        incr index
+    }
+    set center [lrange [lindex $points $far_index] 0 1]
+    lappend centers $center
+    set updated {}
+    foreach point $points distance $nearest {
+        lappend updated [expr {min($distance, [spare_distance [lindex $point 0] [lindex $point 1] {*}$center])}]
+    }
+    set nearest $updated
+}
+
+# Move each free cluster to the area-weighted middle of the logic it serves
 for {set round 0} {$round < 12} {incr round} {
     set sums [lrepeat $cluster_count {0.0 0.0 0.0}]
     foreach point $points {
@@ -117,9 +170,11 @@ for {set round 0} {$round < 12} {incr round} {
         lassign [lindex $sums $index] sx sy sa
         lset sums $index [list [expr {$sx + $x * $area}] [expr {$sy + $y * $area}] [expr {$sa + $area}]]
     }
+    set index 0
     set centers [lmap sum $sums center $centers {
         lassign $sum sx sy sa
-        expr {$sa > 0 ? [list [expr {$sx / $sa}] [expr {$sy / $sa}]] : $center}
+        incr index
+        expr {$index > $held_count && $sa > 0 ? [list [expr {$sx / $sa}] [expr {$sy / $sa}]] : $center}
     }]
 }
 
@@ -128,7 +183,6 @@ for {set round 0} {$round < 12} {incr round} {
 set site_width [expr {round(0.48 * $dbu)}]
 set row_height [expr {round(3.78 * $dbu)}]
 set gap $site_width
-set row_count 6
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -157,8 +211,11 @@ foreach cell $cells {
         incr gate_width $width
     }
 }
-set block_width [expr {max($flop_width / 2, int(ceil($gate_width / 3.0))) + 4 * $site_width}]
+set flop_count [dict get $mix flop]
+set flop_rows [expr {($flop_count + 1) / 2}]
+set block_width [expr {max(2 * $flop_width / $flop_count, round(50.0 * $dbu)) + 4 * $site_width}]
 set block_width [expr {($block_width + $site_width - 1) / $site_width * $site_width}]
+set row_count [expr {$flop_rows + int(ceil(double($gate_width) / ($block_width - 12 * $site_width))) + 1}]
 puts "spares: cluster block [expr {$block_width / double($dbu)}] x [expr {$row_count * 3.78}] um"
 
 proc spare_rows_cover {rows x0 y0 x1 y1} {
@@ -255,15 +312,15 @@ foreach origin $origins center $centers {
         set master [$db findMaster $master_name]
         set width [expr {$tie_width + [$master getWidth] + 2 * $gap}]
 
-        # Fill two rows with the flops, then the rest with the gates
+        # Put the flops two to a row, then the gates in the rows above
         if {$kind eq "flop"} {
-            if {$placed_flops == 2} {
-                set row 1
+            if {$placed_flops % 2 == 0} {
+                set row [expr {$placed_flops / 2}]
                 set x $x0
             }
             incr placed_flops
-        } elseif {$row < 2} {
-            set row 2
+        } elseif {$row < $flop_rows} {
+            set row $flop_rows
             set x $x0
         }
         if {$x + $width > $x1} {
