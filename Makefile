@@ -93,11 +93,13 @@ floorplan-check: $(FLOW_OUT)/4_place.odb
 early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def --out $(BUILD)/signoff/ci-early
 
-# What CI runs: the sign-off command's function checks, the flow through
-# global placement with its checks, and equivalence of the placed netlist
+# What CI runs: the sign-off command's function checks, the testbench on
+# revision B1's RTL, the flow through global placement with its checks, and
+# equivalence of the placed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run signoff/lmd_b1.toml --only design,bench --out $(BUILD)/signoff/ci-function-b1
 	$(MAKE) ci-flow
 
 ci-flow: place floorplan-check early
@@ -107,9 +109,10 @@ ci-flow: place floorplan-check early
 # command on both revisions and the project's own checks. SIGNOFF_FLAGS can
 # add --record.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-b views
+signoff: gds eco-b eco-b1 views
 	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b $(SIGNOFF_FLAGS)
+	signoff run signoff/lmd_b1.toml --out $(BUILD)/signoff/lmd_b1 $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 # The project's own checks of what the sign-off command does not measure
@@ -119,21 +122,30 @@ project-checks: floorplan-check
 	$(MAKE) xcheck
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_OUT)/8_final.v XCHECK_PLUSARGS=+stitched
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_B)/8_final.v XCHECK_PLUSARGS=+stitched
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_B1)/8_final.v SCAN_ORDER=$(FLOW_OUT)/scan_chains.txt
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_B1)/8_final.v XCHECK_PLUSARGS=+stitched
 	@mkdir -p $(BUILD)/reports
 	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_OUT)/8_final.def \
 	    $(BUILD)/reports/stack_traffic_a.rst --strict
 	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_B)/8_final.def \
 	    $(BUILD)/reports/stack_traffic_b.rst --strict
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_B1)/8_final.def \
+	    $(BUILD)/reports/stack_traffic_b1.rst --strict
 	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_OUT)/8_final.odb SLEW_REVISION=A SLEW_TARGET=0.8 \
 	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd SLEW_REPORT=$(BUILD)/reports/slew_nets_a.txt \
 	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_a.log,scripts/slew_nets.tcl)
 	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_B)/8_final.odb SLEW_REVISION=B SLEW_TARGET=0.8 \
 	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_b SLEW_REPORT=$(BUILD)/reports/slew_nets_b.txt \
 	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_b.log,scripts/slew_nets.tcl)
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_B1)/8_final.odb SLEW_REVISION=B1 SLEW_TARGET=0.8 \
+	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_b1 SLEW_REPORT=$(BUILD)/reports/slew_nets_b1.txt \
+	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_b1.log,scripts/slew_nets.tcl)
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_OUT)/8_final.def
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_B)/8_final.def
 	openroad -exit -no_splash -python scripts/eco_record.py $(FLOW_OUT)/8_final.def $(FLOW_B)/8_final.def \
 	    $(BUILD)/signoff/lmd/report.json $(BUILD)/signoff/lmd_b/report.json $(BUILD)/reports/eco_record.rst
+	python3 scripts/eco_b1_record.py $(FLOW_B)/8_final.def $(FLOW_B1)/8_final.def $(FLOW_B1) \
+	    $(BUILD)/signoff/lmd_b1/report.json $(BUILD)/reports/eco_b1_record.rst
 	$(MAKE) clock-skew
 	$(MAKE) revision-equivalence
 
@@ -209,11 +221,13 @@ $(FLOW_B1)/8_final.gds: $(FLOW_B1)/8_final.odb flow/gds.py
 
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports
-clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb scripts/clock_skew.tcl
+clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb $(FLOW_B1)/8_final.odb scripts/clock_skew.tcl
 	@mkdir -p $(REPORT_DIR)
 	SKEW_DEF=$(FLOW_OUT)/8_final.def SKEW_REVISION=A SKEW_OUT=$(REPORT_DIR)/clock_skew_a \
 	    openroad -exit -no_splash scripts/clock_skew.tcl
 	SKEW_DEF=$(FLOW_B)/8_final.def SKEW_REVISION=B SKEW_OUT=$(REPORT_DIR)/clock_skew_b \
+	    openroad -exit -no_splash scripts/clock_skew.tcl
+	SKEW_DEF=$(FLOW_B1)/8_final.def SKEW_REVISION=B1 SKEW_OUT=$(REPORT_DIR)/clock_skew_b1 \
 	    openroad -exit -no_splash scripts/clock_skew.tcl
 
 # Hand-off views of each revision in its own folder: the GDS, the LEF
@@ -269,13 +283,14 @@ endef
 
 $(eval $(call view_rules,A,$(FLOW_OUT)))
 $(eval $(call view_rules,B,$(FLOW_B)))
+$(eval $(call view_rules,B1,$(FLOW_B1)))
 
-views: $(VIEW_FILES_A) $(VIEW_FILES_B)
+views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1)
 
-# Copy the built LEF and Liberty of both revisions into views/ to be
+# Copy the built LEF and Liberty of every revision into views/ to be
 # committed
 views-update: views
-	for revision in A B; do \
+	for revision in A B B1; do \
 	    mkdir -p views/$$revision; \
 	    cp $(VIEW_DIR)/$$revision/lmd.lef $(VIEW_DIR)/$$revision/lmd_*.lib views/$$revision/; \
 	done

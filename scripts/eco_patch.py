@@ -148,6 +148,13 @@ def main():
             return places[source[1]][:2]
         return None
 
+    # A base net that gains loads keeps its own loads and wire too
+    def base_spots(end):
+        source = cones["sources"].get(end[1]) if end[0] == "source" else None
+        if not source or source[0] != "net":
+            return []
+        return [places[name][:2] for name, _ in loads.get(source[1], []) if name in places]
+
     best = None
     for mapped_path in mapped_paths:
         mapped = Netlist(mapped_path)
@@ -184,15 +191,16 @@ def main():
 
         # Drive each changed macro pin from a spare buffer beside it, where
         # the base had its own driver, since the SRAMs' inputs take 0.6 ns
-        # of slew at most. Feed the new loads of a base net through a spare
+        # of slew at most, behind a spare delay cell where that driver was
+        # one. Feed the new loads of a base net through a spare
         # buffer where they would take it past the kit's fanout of 8.
         anchored = {}
 
-        def buffer_net(net, name):
-            nodes[name] = {"kind": "buf", "pins": {}, "cell": SPARE_TYPES["buf"]}
+        def buffer_net(net, name, kind="buf"):
+            nodes[name] = {"kind": kind, "pins": {}, "cell": SPARE_TYPES[kind]}
             ends = nets[net]
             nets[net] = [end for end in ends if end[3] == "driver"] + [("node", name, "A", "load")]
-            nets[net + " buffered"] = [("node", name, "X", "driver")] + [end for end in ends if end[3] == "load"]
+            nets[net + f" {kind}"] = [("node", name, "X", "driver")] + [end for end in ends if end[3] == "load"]
 
         for point in points:
             if "instance" not in point or base.instances[point["instance"]][0] in master_kind \
@@ -200,8 +208,13 @@ def main():
                 continue
             port = f"point_{point['index']}"
             old_driver = driver.get(point["net"], (None,))[0]
-            buffer_net(port, f"buffer {port}")
-            anchored[f"buffer {port}"] = places[old_driver][:2] if old_driver in places else \
+
+            # Keep a hold delay that the patch takes out of the path
+            if old_driver and base.instances[old_driver][0].startswith("sg13g2_dlygate"):
+                buffer_net(port, f"delay {port}", "delay")
+                port = port + " delay"
+            buffer_net(port, f"buffer {point['index']}")
+            anchored[f"buffer {point['index']}"] = places[old_driver][:2] if old_driver in places else \
                 places[point["instance"]][:2]
         for source_name, source in cones["sources"].items():
             if source[0] != "net" or source_name not in nets:
@@ -264,8 +277,9 @@ def main():
             return fixed[(end[0], end[1])]
 
         def wire(net_ends):
-            xs = [place_of(end)[0] for end in net_ends]
-            ys = [place_of(end)[1] for end in net_ends]
+            spots = [place_of(end) for end in net_ends] + [spot for end in net_ends for spot in base_spots(end)]
+            xs = [spot[0] for spot in spots]
+            ys = [spot[1] for spot in spots]
             return max(xs) - min(xs) + max(ys) - min(ys)
 
         def net_reach(ends):
@@ -333,8 +347,9 @@ def main():
         return fixed[(end[0], end[1])]
 
     def length(ends):
-        xs = [end_place(end)[0] for end in ends]
-        ys = [end_place(end)[1] for end in ends]
+        spots = [end_place(end) for end in ends] + [spot for end in ends for spot in base_spots(end)]
+        xs = [spot[0] for spot in spots]
+        ys = [spot[1] for spot in spots]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     added = 0
@@ -391,6 +406,7 @@ def main():
               f"{' and '.join(spare_name for _, spare_name, _ in chain)} repeat it")
         added += 1
     longest = max(length(ends) for ends in nets.values())
+    wire_um = sum(length(ends) for ends in nets.values())
 
     # Write the edits: new nets, the pins that leave their tie nets or old
     # nets, and the pins that join base nets

@@ -47,6 +47,12 @@ def layers(path):
     return found
 
 
+def protected_net(entry):
+    """Clock nets and the reset and scan-enable trees, whose wires set skew and never move."""
+    name = net_name(entry)
+    return "+ USE CLOCK" in entry or name.startswith("tree_") or name in ("clk", "scan_en", "rst_n")
+
+
 def hold(patched_path, out_path, work):
     new = read_list(work, "eco_new.txt")
     grown = read_list(work, "eco_grown.txt")
@@ -122,6 +128,7 @@ def check(routed_path, report_path, work):
         if match:
             spares_of.setdefault(match.group(3).replace("\\", ""), []).append(match.group(1))
     places = read_places(text)
+    protected = {net_name(entry) for entry in entries if entry.strip().startswith("-") and protected_net(entry)}
     grown = False
     for kind, sources, x0, y0, x1, y1 in violations:
         names = [name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)]
@@ -131,7 +138,8 @@ def check(routed_path, report_path, work):
         print(f"eco_route_def: {kind.strip()} at ({middle[0]:.2f}, {middle[1]:.2f}) between {' '.join(names) or 'no net'}")
         if not ours:
             fail("a violation that touches no net of the patch")
-        freed = [name for name in others if net_layers.get(name, {"none"}) <= ECO_LAYERS and name not in movable]
+        freed = [name for name in others if net_layers.get(name, {"none"}) <= ECO_LAYERS and name not in movable
+                 and name not in protected]
         if others and len(freed) == len(others):
             for name in freed:
                 movable.add(name)
@@ -180,6 +188,15 @@ def splice(base_path, routed_path, out_path, work):
             for layer in layers(path):
                 changed_layers.setdefault(layer, set()).add(name)
     frozen = {layer: names for layer, names in changed_layers.items() if layer not in ECO_LAYERS}
+
+    # A clock or tree net may gain only patches of metal from the router
+    for name in rerouted:
+        entry = base_nets.get(name)
+        if entry is None or not protected_net(entry):
+            continue
+        changed = set(wiring(entry)) ^ set(wiring(routed_nets.get(name, "")))
+        if any("RECT" not in path for path in changed):
+            fail(f"the wires of clock or tree net {name} changed")
     record = {"nets_changed": len(rerouted), "layers": {layer: len(names) for layer, names in sorted(changed_layers.items())},
               "new_nets": sorted(read_list(work, "eco_new.txt")), "movable": sorted(read_list(work, "movable.txt")),
               "excluded_spares": sorted(read_list(work, "excluded.txt"))}

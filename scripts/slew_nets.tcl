@@ -88,7 +88,7 @@ proc worst_inputs {} {
 
 # Worst pins by slow-corner slew, compared where they reach 30% of the
 # revision's limit
-set limit [expr {$revision eq "B" ? 0.8 : 1.2}]
+set limit [expr {$revision in {B B1} ? 0.8 : 1.2}]
 set pins {}
 foreach entry [worst_inputs] {
     if {[lindex $entry 1] >= 0.3 * $limit} {
