@@ -61,11 +61,18 @@ def main():
     layers = json.load(open(os.path.join(eco_dir, "eco_layers.json")))
     report = json.load(open(report_path))
     figures = report.get("figures", {})
+    # The ties of the used spares stay placed with nothing on their
+    # outputs, and sign-off's netlist comparison counts them as removed
+    eco_text = open(eco_path).read()
+    connected = set(re.findall(r"\(\s*(spare_\S+_tie)\s+L_LO\s*\)", eco_text[eco_text.index("\nNETS"):]))
+    idle_ties = sorted(name for name in eco if name.startswith("spare_") and name.endswith("_tie") and name not in connected)
+    progress(f"{len(idle_ties)} tie cells of used spares are left without a net")
     for figure in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"):
+        expected = len(idle_ties) if figure == "cells_removed" else 0
         if figure not in figures:
             fail(f"sign-off report has no figure {figure}")
-        elif figure != "nets_rerouted" and figures[figure] != 0:
-            fail(f"sign-off counts {figures[figure]} {figure}")
+        elif figure != "nets_rerouted" and figures[figure] != expected:
+            fail(f"sign-off counts {figures[figure]} {figure}, against {expected}")
     if failures:
         sys.exit(1)
 
@@ -77,7 +84,8 @@ def main():
              f"Every one of B's {len(base)} cells ({fill} of them fill) stands in B1 with the same master, place "
              "and orientation, and B1 has no other cell. Sign-off's frozen check gives "
              f"{figures['cells_added']} added, {figures['cells_removed']} removed, {figures['cells_resized']} resized, "
-             f"{figures['cells_moved']} moved and {figures['nets_rerouted']} nets rerouted.", "",
+             f"{figures['cells_moved']} moved and {figures['nets_rerouted']} nets rerouted. The removed cells are the "
+             f"{len(idle_ties)} tie cells of the used spares, which stay placed with no net on their outputs.", "",
              f"{len(patch['spares'])} spares from {len(clusters)} clusters ({', '.join(clusters)}) carry the change:", "",
              ".. list-table::", "   :header-rows: 1", "", "   * - Spare type", "     - Used"]
     for kind, count in sorted(used.items()):
