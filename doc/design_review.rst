@@ -8,7 +8,12 @@ come from that review. Cases S1 to S5 come from a second review of the plan,
 made by reading only. Findings F1 to F4 come from a review of release 1.1's
 line-buffer floorplan by a reviewer who had no part in it, working from the
 statement of work, the plan, the floorplan scripts and the traffic counts
-(run record 10). Every finding below was accepted and the plan changed.
+(run record 10). Findings G1 to G6 come from a review of release 1.2's
+spare-cell plan and revision B1's ECO plan by a reviewer who had no part in
+them, working from the statement of work, the plan, the scripts and the
+built layouts of the first trials (run records 14 and 16). Every finding
+below was accepted and the plan changed, except G6, whose fix is the
+reason given.
 The column Spec marks the findings whose fix is a rule of the specification
 or the interface specification, which the reference model follows.
 
@@ -266,3 +271,71 @@ is the project's own check, which CI runs on the placed layout.
      - Plan figures taken from run 11, each naming its run.
      - no
      - * plan, section Results
+   * - G1
+     - The plan said three clusters hold a fix of 10 flops and 30 gates, but
+       each cluster had 2 OAI and 2 AOI gates, and B1's 9 flops and 32
+       mapped gates took spares from 8 clusters. The flops' 4 of 28 spares
+       were not the logic's 19%.
+     - serious
+     - The mix follows the logic's own classes by a stated rule (24 logic
+       spares shared by cell counts, two of each at least, and four buffers
+       and two delay cells). The three-cluster claim is gone, and the plan
+       gives B1's measured use.
+     - no
+     - * spare report of the placement stage, shares and mix (run 17)
+       * ECO record of revision B1, clusters used (run 17)
+   * - G2
+     - The spread and its report left out fixed cells, so the capture
+       registers were never counted, and
+       ``u_fetch.u_line_buffer.captured[0][0]`` stood 903 um from a cluster
+       against the 217 um stated.
+     - serious
+     - The report counts every cell, fixed ones included. A cluster is held
+       at each channel's east end, and the plan gives 726 um to the
+       farthest capture register and says that a change there must run
+       along the channel.
+     - no
+     - * spare report of the placement stage (run 17)
+   * - G3
+     - The patch drove two FIFO inputs directly and left their hold delay
+       cells without a load, and no step checked hold: the worst hold of B1
+       fell to +34 ps on a patch path, met only by its wire.
+     - serious
+     - A changed SRAM input whose base driver was a delay cell gets a spare
+       delay cell ahead of its spare buffer, and the ECO stage fails on any
+       setup, hold, slew, capacitance or fanout miss at sign-off's corners.
+     - no
+     - * ECO stage timing check (``flow/eco_b1.tcl``, run 17)
+       * sign-off check slack of revision B1 (run 17)
+   * - G4
+     - Any held net on Metal1 to Metal3 could be let move for a spare's
+       pin, clock nets too, and the reset-tree net ``tree_0_0_4971250`` was
+       moved, while the frozen check of the clock tree compares cells and
+       sinks only.
+     - serious
+     - Clock, reset-tree and scan-enable nets are never let move, and the
+       splice fails if one gains more than metal patches.
+     - no
+     - * splice check of ``make eco-b1`` (run 17)
+   * - G5
+     - The drivers' reaches were not derived, a net past its reach with no
+       buffer nearby was only reported, and B1's worst slew, 0.730 ns, was
+       on a patch net.
+     - moderate
+     - The reaches follow the plan's repair targets less the detours of
+       held routing, and the ECO stage fails on any slew miss. The reaches
+       remain estimates, not Liberty figures of each spare.
+     - no
+     - * ECO stage timing check (run 17)
+       * sign-off check electrical of revision B1 (run 17)
+   * - G6
+     - A cone net that differs from a base net only on a rare input (a
+       32-bit check-word match, 1 in 2^32) has the base net's signature
+       over 2,048 patterns, so the trace would stop there and lose the
+       term.
+     - moderate
+     - None in the flow. Sign-off's equivalence check proves B1's final
+       netlist equal to its resynthesized RTL netlist, so a wrong tap fails
+       sign-off. This change's terms come from registered accept pulses.
+     - no
+     - * sign-off check equiv of revision B1 (run 17)

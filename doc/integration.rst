@@ -145,26 +145,27 @@ stated:
    * - Figure
      - Measured
      - Limit
-   * - Worst output setup slack (``pt_data[29]``)
-     - +1.322 ns
+   * - Worst output setup slack (``pt_data[5]``)
+     - +1.275 ns
      - 0
    * - Worst output hold slack (``pt_data``), slow and fast corners
-     - +0.608 ns, +0.213 ns
+     - +0.638 ns, +0.242 ns
      - 0
    * - Worst setup slack of any path, with the ports at their budgets
-       (``pt_ready`` into the output FIFO)
-     - +0.543 ns
+       (row-table read into row setup)
+     - +0.583 ns
      - 0
    * - Skew of the 247 port registers about their mean clock arrival
-     - 0.078 ns
+     - 0.236 ns
      - 0.5 ns
 
 Clock
 =====
 
 ``clk`` (SDC clock ``core_clk``) is the only clock. It runs at 135 MHz in
-``func`` and 25 MHz in ``shift``. One tree from the ``clk`` pin reaches 4,912
-clock pins: the 4,888 scan flops and the 24 clock pins of the SRAMs (both
+``func`` and 25 MHz in ``shift``. One tree from the ``clk`` pin reaches 4,984
+clock pins: the 4,888 scan flops, the 72 spare flops and the 24 clock pins
+of the SRAMs (both
 ports of the ten two-port macros and the one port of each of the four
 single-port macros). It is built from sg13g2_buf_4, sg13g2_buf_8 and
 sg13g2_buf_16 with a sg13g2_buf_16 at the root. Seven clock gates
@@ -175,8 +176,9 @@ its branch shifts with the rest.
 The port budgets are counted from the mean arrival of the clock at the
 block's registers, not from the ``clk`` pin. When you budget a chip path to or
 from a port, add the mean arrival of the same corner to your clock's arrival
-at ``clk``. Sign-off measured these figures on revision A, and revision B's
-differ by under 1 ps:
+at ``clk``. Sign-off measured these figures on revision A. Revision B's and
+B1's mean arrivals differ from them by under 1 ps and their port skews by
+under 4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -186,25 +188,27 @@ differ by under 1 ps:
      - Mean arrival at the registers (ns)
      - Skew at the port registers (ns)
    * - slow (1.08 V, 125 C)
-     - 1.327
-     - 0.078
+     - 1.394
+     - 0.236
    * - typical (1.20 V, 25 C)
-     - 0.834
-     - 0.051
+     - 0.877
+     - 0.132
    * - fast (1.32 V, -40 C)
-     - 0.556
-     - 0.037
+     - 0.583
+     - 0.071
 
-The worst clock slew is 52.8 ps at the typical corner. The insertion delay
+The worst clock slew is 56.2 ps at the typical corner. The insertion delay
 and skew of each group of sinks are given below, from ``make clock-skew``
 on the layouts of the release, extracted with the technology LEF's via
 resistance and each corner's capacitance scaling as sign-off extracts them.
 The tree takes each line-buffer bank's read clock (``B_CLK``) one level up,
 so that it arrives ahead of the bank's 32 capture registers, as the plan's
-read budget wants (0 to 0.4 ns ahead). It arrives 0.047 to 0.335 ns ahead at
-the slow corner, 0.034 to 0.210 ns at the typical one and 0.026 to 0.135 ns
-at the fast one, in both revisions; the clock skew check fails outside the
-budget.
+read budget wants (0 to 0.4 ns ahead). In revision A it arrives 0.025 to
+0.373 ns ahead at the slow corner, 0.021 to 0.228 ns at the typical one and
+0.012 to 0.139 ns at the fast one, and in revisions B and B1 within 4 ps of
+that. The clock skew check fails outside the budget. Revision B1's tree is
+revision B's, and its insertion delays below differ from B's by 1 ps at
+most.
 
 .. list-table::
    :header-rows: 1
@@ -218,94 +222,94 @@ budget.
      - Revision B skew (ns)
    * - slow
      - line-buffer capture registers
-     - 1.261 to 1.535
-     - 0.274
-     - 1.261 to 1.535
-     - 0.274
+     - 1.395 to 1.654
+     - 0.258
+     - 1.395 to 1.654
+     - 0.259
    * - slow
      - lane registers
-     - 1.288 to 1.370
-     - 0.081
-     - 1.288 to 1.370
-     - 0.082
+     - 1.431 to 1.470
+     - 0.039
+     - 1.431 to 1.470
+     - 0.039
    * - slow
      - port registers
-     - 1.248 to 1.383
-     - 0.136
-     - 1.248 to 1.383
-     - 0.136
+     - 1.316 to 1.629
+     - 0.313
+     - 1.316 to 1.633
+     - 0.317
    * - slow
      - other flops
-     - 1.196 to 1.544
-     - 0.348
-     - 1.196 to 1.544
-     - 0.348
+     - 1.297 to 1.653
+     - 0.356
+     - 1.297 to 1.653
+     - 0.357
    * - slow
      - SRAM clock pins
-     - 1.148 to 1.451
-     - 0.302
-     - 1.148 to 1.451
-     - 0.302
+     - 1.342 to 1.342
+     - 0.000
+     - 1.342 to 1.342
+     - 0.000
    * - typical
      - line-buffer capture registers
-     - 0.797 to 0.951
-     - 0.154
-     - 0.797 to 0.951
-     - 0.154
+     - 0.880 to 1.029
+     - 0.149
+     - 0.880 to 1.029
+     - 0.149
    * - typical
      - lane registers
-     - 0.820 to 0.871
-     - 0.051
-     - 0.820 to 0.871
-     - 0.051
+     - 0.907 to 0.929
+     - 0.022
+     - 0.907 to 0.929
+     - 0.022
    * - typical
      - port registers
-     - 0.782 to 0.875
-     - 0.093
-     - 0.782 to 0.875
-     - 0.093
+     - 0.828 to 1.008
+     - 0.180
+     - 0.828 to 1.011
+     - 0.182
    * - typical
      - other flops
-     - 0.746 to 0.957
-     - 0.211
-     - 0.746 to 0.957
-     - 0.211
+     - 0.814 to 1.013
+     - 0.199
+     - 0.814 to 1.015
+     - 0.201
    * - typical
      - SRAM clock pins
-     - 0.722 to 0.909
-     - 0.188
-     - 0.722 to 0.909
-     - 0.188
+     - 0.839 to 0.839
+     - 0.000
+     - 0.839 to 0.839
+     - 0.000
    * - fast
      - line-buffer capture registers
-     - 0.537 to 0.629
-     - 0.091
-     - 0.537 to 0.629
-     - 0.091
+     - 0.587 to 0.677
+     - 0.090
+     - 0.587 to 0.677
+     - 0.090
    * - fast
      - lane registers
-     - 0.555 to 0.588
-     - 0.033
-     - 0.555 to 0.588
-     - 0.033
+     - 0.606 to 0.621
+     - 0.014
+     - 0.606 to 0.621
+     - 0.014
    * - fast
      - port registers
-     - 0.519 to 0.588
-     - 0.069
-     - 0.519 to 0.588
-     - 0.069
+     - 0.555 to 0.653
+     - 0.098
+     - 0.555 to 0.655
+     - 0.100
    * - fast
      - other flops
-     - 0.496 to 0.622
-     - 0.126
-     - 0.496 to 0.622
-     - 0.126
+     - 0.538 to 0.656
+     - 0.118
+     - 0.538 to 0.657
+     - 0.119
    * - fast
      - SRAM clock pins
-     - 0.481 to 0.600
-     - 0.119
-     - 0.481 to 0.600
-     - 0.119
+     - 0.557 to 0.557
+     - 0.000
+     - 0.557 to 0.557
+     - 0.000
 
 Reset and test mode
 ===================
@@ -355,7 +359,8 @@ shift simulation checks every chain of the final netlist of each revision.
 Scan chains
 ===========
 
-The 4,888 flops form eight chains, chain ``n`` running from ``scan_in[n]`` to
+The 4,888 flops and the 72 spare flops form eight chains, chain ``n``
+running from ``scan_in[n]`` to
 ``scan_out[n]``. The chains were stitched by location after the first global
 placement. The die was walked in rows of 30 um from south to north, west to
 east and east to west in turn, with each line-buffer channel's 64 capture
@@ -364,7 +369,7 @@ lower half and back along its upper half), and the walk was cut into eight
 chains of equal length, chain 0 at the south. The two flops of each reset
 synchronizer stand in order at the head of chains 0 and 1, so that no chain
 ends on a synchronizer's first stage, and no scan connection runs over a
-macro of the line buffer. Revision B keeps the chains unchanged.
+macro of the line buffer. Revisions B and B1 keep the chains unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -374,32 +379,32 @@ macro of the line buffer. Revision B keeps the chains unchanged.
      - Flops
      - Order from ``scan_in``
    * - 0
-     - 612
+     - 621
      - core reset synchronizer (2), then the first eighth of the walk
        (southernmost)
    * - 1
-     - 613
+     - 622
      - port reset synchronizer (2), then the second eighth
    * - 2
-     - 610
+     - 619
      - the third eighth
    * - 3
-     - 611
+     - 620
      - the fourth eighth
    * - 4
-     - 610
+     - 619
      - the fifth eighth
    * - 5
-     - 611
+     - 620
      - the sixth eighth
    * - 6
-     - 610
+     - 619
      - the seventh eighth
    * - 7
-     - 611
+     - 620
      - the last eighth (northernmost)
 
-A full load takes 613 shift cycles, 24.5 us at 25 MHz. The position of every
+A full load takes 622 shift cycles, 24.9 us at 25 MHz. The position of every
 flop is listed in ``build/flow/scan_chains.txt`` as chain, position and
 instance name, with position 0 next to ``scan_in``.
 
@@ -412,7 +417,9 @@ TopMetal1 straps, which run vertically over the full core height (y = 22 to
 1,531 um), 4 um wide. ``VSS`` and ``VDD`` alternate every 30 um from
 x = 40.16 um (``VSS``) to x = 2,290.16 um (``VDD``), 38 straps of each, and
 two short ``VDD`` pieces stand at x = 744.74 um beside the row table
-(y = 1,212.75 to 1,297.17 and 1,394.19 to 1,531.53 um). Drop
+(y = 1,212.75 to 1,297.17 and 1,394.19 to 1,531.53 um), because the street
+there is too narrow for a strap pair (the plan, section Routing and
+power). Drop
 your TopMetal2 grid onto them with TopVia2 along their length. Under the
 straps the block has Metal1 rails and Metal5 stripes over every SRAM.
 
@@ -423,29 +430,35 @@ corner, and finds the following drop inside the block.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Revision A
      - Revision B
+     - Revision B1
    * - Power, bench workload, typical corner
-     - 53.0 mW
-     - 53.0 mW
+     - 53.3 mW
+     - 53.3 mW
+     - 53.4 mW
    * - Static drop, ``VDD``
-     - 0.655% (7.86 mV)
-     - 0.655% (7.86 mV)
+     - 0.071% (0.85 mV)
+     - 0.072% (0.86 mV)
+     - 0.072% (0.86 mV)
    * - Static drop, ``VSS``
-     - 0.616% (7.39 mV)
-     - 0.616% (7.39 mV)
+     - 0.082% (0.98 mV)
+     - 0.082% (0.98 mV)
+     - 0.082% (0.98 mV)
 
 The figures are from the sign-off runs of the release (``runs/signoff.csv``).
-The block therefore takes 0.66% of the 3% budget, and your grid from the
-supply to the block's TopMetal1 pins must stay within 2.34% at the block's
-current. The worst drop is at capture registers at the west ends of the
-line-buffer channels (release 1.0: 0.27%, at another floorplan). The analysis sees the SRAMs only as their abstracts with their
-Liberty power, so the drop inside a macro is not in these figures, and the
-drop at the SRAMs is an estimate. The power figure leaves out glitch power,
-because its activity comes from a simulation without cell delays.
+The block therefore takes 0.08% of the 3% budget, and your grid from the
+supply to the block's TopMetal1 pins must stay within 2.92% at the block's
+current. The worst drop is at clock buffers in the street between the
+line-buffer column and the row table (release 1.1: 0.66%, at capture
+registers whose rails had no via up to the straps). The analysis sees the
+SRAMs only as their abstracts with their Liberty power, so the drop inside
+a macro is not in these figures, and the drop at the SRAMs is an estimate.
+The power figure leaves out glitch power, because its activity comes from a
+simulation without cell delays.
 
 Routing over the block
 ======================
@@ -460,10 +473,11 @@ Sign-off found no net above TopMetal1 in either revision.
 Views
 =====
 
-``make gds`` builds revision A in ``build/flow/``, and ``make eco-b`` builds
-revision B from it in ``build/flow_b/``. ``make views`` then writes the
-hand-off views of each revision into its own folder, ``build/views/A/`` and
-``build/views/B/``.
+``make gds`` builds revision A in ``build/flow/``, ``make eco-b`` builds
+revision B from it in ``build/flow_b/``, and ``make eco-b1`` builds revision
+B1 from B in ``build/flow_b1/``. ``make views`` then writes the hand-off
+views of each revision into its own folder, ``build/views/A/``,
+``build/views/B/`` and ``build/views/B1/``.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +515,8 @@ SPEF carries 12% more wire capacitance and the fast SPEF 12% less, as
 sign-off's maximum and minimum RC do. The SDC takes its port budgets against
 the revision's own clock tree, and the SDC and the Liberty views leave out
 the input driver, so that you add your own. ``make views-update`` copies the
-LEF and Liberty views of both revisions into ``views/A/`` and ``views/B/`` of
-the repository.
+LEF and Liberty views of every revision into ``views/A/``, ``views/B/`` and
+``views/B1/`` of the repository.
 
 The kit has slow, typical and fast Liberty views of all three SRAMs, so no
 timing figure in this document rests on a typical-only SRAM model. The fast
@@ -534,22 +548,22 @@ views and limits.
      - 0.8 ns
    * - Cells added by the ECO
      -
-     - 78 (77 hold buffers, 1 slew buffer)
+     - 72 (69 hold buffers, 3 slew buffers)
    * - Cells resized or moved by the ECO
      -
-     - 6 (4 resized, 2 moved)
+     - 8 (6 resized, 2 moved)
    * - Hold-buffer share of cell area
-     - 1.46%
-     - 1.55%
+     - 1.30%
+     - 1.37%
    * - Worst setup slack, slow corner
-     - +0.543 ns
-     - +0.543 ns
+     - +0.583 ns
+     - +0.585 ns
    * - Worst hold slack, fast corner
-     - +0.073 ns
-     - +0.070 ns
+     - +0.068 ns
+     - +0.047 ns
    * - Worst transition, slow corner
-     - 0.637 ns (``load_slew7016/A``)
-     - 0.637 ns (``load_slew7016/A``)
+     - 0.614 ns (``channel_in_239344/A``)
+     - 0.606 ns (``rebuffer4739/A``)
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -558,6 +572,94 @@ Revision B's macros and pins are where revision A has them, its clock tree
 and logic are unchanged (sign-off's frozen checks), and its netlist is
 proved equal to revision A's. Revision A's own flow repairs slew against
 revision B's 0.8 ns, so the ECO was spent on hold.
+
+Revision B1
+===========
+
+Revision B1 is revision B with three flags in the status trailer: bits 2, 3
+and 4 tell you that a camera, threshold or row-table packet was accepted in
+the frame (the interface specification, section Point port, and the
+specification, section Status trailer). Revisions A and B send these bits as
+0. B1 is made by a metal-only ECO on revision B's routed layout: it has B's
+cells in B's places, fill included, and differs from B only on Metal1,
+Via1, Metal2, Via2 and Metal3. Its ports, pin shapes, outline, supply
+straps, clock tree and scan chains are B's, so it drops into the same
+floorplan, grid and pin routing, and its limits are B's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision B
+     - Revision B1
+   * - Status trailer bits [4:2]
+     - 0
+     - accepted camera, threshold and row-table packets
+   * - Pins and LEF pin shapes
+     - as revision A
+     - as revision B
+   * - Mean clock arrival at the registers, slow / typical / fast
+     - 1.395 / 0.877 / 0.583 ns
+     - 1.395 / 0.877 / 0.583 ns
+   * - Worst setup slack, slow corner
+     - +0.585 ns
+     - +0.585 ns
+   * - Worst hold slack over 60 ps, fast corner
+     - +0.047 ns
+     - +0.042 ns
+   * - Worst transition, slow corner
+     - 0.606 ns
+     - 0.749 ns (``spare_06_nand2_1/B``, a patch net)
+   * - Power, bench workload, typical corner
+     - 53.3 mW
+     - 53.4 mW
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+Time B1 with its own views (``views/B1/``). Its Liberty arcs at the ports
+are B's, since the change stays inside the block, and its LEF abstract has
+B's pins and obstructions on Metal4 and above. The ECO record
+(``make project-checks``, ``build/reports/eco_b1_record.rst``) lists the
+spares used, the changed points, the nets whose wires changed and the masks
+that changed.
+
+Changes from release 1.1
+========================
+
+Release 1.2 lays revision A out again with a spare-cell population (the
+plan, section Spare cells) and the grid fix beside the SRAMs, makes
+revision B again from it with the same ECO script, and adds revision B1.
+The RTL of A and B, the ports, the outline, the pin positions, the supply
+straps and the layers are those of release 1.1. What the chip sees
+differently:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Mean clock arrival at the registers, slow / typical / fast
+     - 1.327 / 0.834 / 0.556 ns
+     - 1.394 / 0.877 / 0.583 ns
+   * - Port register skew, slow corner
+     - 0.078 ns
+     - 0.236 ns
+   * - Static IR drop inside the block
+     - 0.66%
+     - 0.08%
+   * - Power, bench workload, typical corner
+     - 53.0 mW
+     - 53.3 mW (A and B), 53.4 mW (B1)
+   * - Revisions
+     - A and B
+     - A, B and B1
+   * - Views
+     - ``views/A``, ``views/B`` of release 1.1
+     - renewed for A and B, new for B1
 
 Changes from release 1.0
 ========================

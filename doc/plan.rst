@@ -1401,50 +1401,51 @@ in the table of runs, and testbench runs are named by their plusarg.
    * - Logic size
      - about 32,000 cells planned
      - 25,604 logic cells, 4,888 flops
-     - run 01, sign-off check size in run 11
+     - run 01, sign-off check size in run 17
    * - Outline
      - 2,330.40 x 1,553.58 um at 52%
-     - 52.0% at the floorplan, 53.8% placed, 55.0% routed
-     - floorplan check, sign-off check goals in run 11
+     - 52.0% at the floorplan, 55.6% routed with the spares
+     - floorplan check, sign-off check goals in run 17
    * - Line-buffer channels
      - 92.11 um, fenced, open to the east
      - 2 global-routing edges over the adjusted capacity and none over the
        tracks, no router violation, no connection across a bank
-     - runs 10e and 11, traffic count, floorplan check
+     - runs 10e and 17, traffic count, floorplan check
    * - SRAM read and register paths, slow corner
      - 1.13 ns and 0.85 ns left
-     - worst setup slack +0.543 ns (``pt_ready`` into the output FIFO);
-       the row-table read, 1.0's worst path, is no longer the worst
-     - sign-off check slack in run 11
+     - worst setup slack +0.583 ns (row-table read into row setup's
+       entry register)
+     - sign-off check slack in run 17
    * - Line-buffer read clock
      - 0 to 0.4 ns ahead of its capture registers
-     - 0.047 to 0.335 ns ahead at the slow corner, 0.026 to 0.135 ns at the
+     - 0.025 to 0.373 ns ahead at the slow corner, 0.012 to 0.139 ns at the
        fast one
-     - clock skew check in run 11
+     - clock skew check in run 17
    * - Slew in revision A's flow
      - repaired to 0.8 ns with margin
-     - worst 0.637 ns on sign-off's parasitics at the slow corner
-     - slew check (``scripts/slew_nets.tcl``) in run 11
+     - worst 0.614 ns on sign-off's parasitics at the slow corner (B1:
+       0.749 ns, on a patch net)
+     - slew check (``scripts/slew_nets.tcl``) in run 17
    * - ``pt_valid``, ``pt_data``, slow corner
      - 2.4 ns
-     - output setup slack +1.322 ns
-     - sign-off check slack in run 11
+     - output setup slack +1.275 ns
+     - sign-off check slack in run 17
    * - Port registers about the mean arrival
      - no budget of their own
-     - 0.078 ns at the slow corner (limit 0.5 ns)
-     - sign-off check clocks in run 11
+     - 0.236 ns at the slow corner (limit 0.5 ns)
+     - sign-off check clocks in run 17
    * - Row setup
      - 28 cycles (limit 32)
      - no interval below 27 cycles from read to ``row_go``
-     - assertion in ``lmd_row_setup``, every bench run of run 11
+     - assertion in ``lmd_row_setup``, every bench run of run 17
    * - Throughput (``row_cycles``)
      - 128 a row, 250 at most
      - 129
-     - +test=workload, sign-off check goals in run 11
+     - +test=workload, sign-off check goals in run 17
    * - Static IR drop
      - 3% per rail
-     - 0.655% (``VDD``)
-     - sign-off check ir in run 11
+     - 0.082% (``VSS``)
+     - sign-off check ir in run 17
 
 Checking against the model
 ==========================

@@ -2,7 +2,9 @@
 14: Spare cells in the base
 ==============================
 
-Revision A was laid out again from release 1.1's scripts with the spare
+This first population was replaced after review (design review G1 and G2)
+by the one of run record 15. Revision A was laid out again from release
+1.1's scripts with the spare
 population of the plan (section Spare cells) added after the first global
 placement, and revision B's timing ECO was redone on it with the same
 scripts. Sign-off was run on the timing, electrical, structure and placement

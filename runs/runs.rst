@@ -237,3 +237,46 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0
      - 0
      - 650,257
+   * - 14
+     - Spare cells in the base, first mix (19 clusters of 28), A laid out
+       again and B's ECO redone (sign-off timing; A then B)
+     - GDS
+     - +0.594, +0.593
+     - 0.00
+     - +0.067, +0.049
+     - not read
+     - 0
+     - 668,050 (A)
+   * - 15
+     - Spare mix from the logic's classes (18 clusters of 30, one at each
+       channel's end), macros' grid 3 um above and below, A and B again
+       (sign-off; A then B)
+     - GDS
+     - +0.583, +0.585
+     - 0.00
+     - +0.068, +0.047
+     - 0 (39 edges over adjusted capacity)
+     - 0
+     - 673,050, 673,598
+   * - 16
+     - Revision B1 as a metal-only ECO on run 14's B, five ways of routing
+       and three of closing slew (16e, sign-off timing)
+     - GDS
+     - +0.593
+     - 0.00
+     - +0.034
+     - n/a
+     - 0
+     - 668,050 (B's cells)
+   * - 17
+     - Release 1.2: ``make signoff`` from a clean checkout of 729bfef,
+       all three revisions, then ``signoff run --release`` on each
+       (sign-off; A, B, B1)
+     - GDS
+     - +0.583, +0.585, +0.585
+     - 0.00
+     - +0.068, +0.047, +0.042
+     - 0 (39 edges over adjusted capacity)
+     - 0
+     - 673,050, 673,598, 673,598
+

@@ -1,30 +1,44 @@
 name,figure,value
 lmd,bench_row_cycles,129
-lmd,cell_area_um2,652876
+lmd,cell_area_um2,673050
 lmd,core_area_um2,3.45394e+06
 lmd,die_area_um2,3.62046e+06
 lmd,excepted_endpoints,10
 lmd,exceptions,7
-lmd,hold_slack_ns,0.073322
+lmd,hold_slack_ns,0.067788
 lmd,max_delays_ns,7
 lmd,period_ns,7.407
-lmd,power_mw,52.96
-lmd,setup_slack_ns,0.543177
+lmd,power_mw,53.3404
+lmd,setup_slack_ns,0.583228
 lmd,synth_cells,27487
-lmd,timed_endpoints,25888
-lmd,wire_length_um,2.44014e+06
+lmd,timed_endpoints,26104
+lmd,wire_length_um,2.5152e+06
 lmd_b,bench_row_cycles,129
-lmd_b,cell_area_um2,653453
+lmd_b,cell_area_um2,673598
 lmd_b,core_area_um2,3.45394e+06
 lmd_b,die_area_um2,3.62046e+06
-lmd_b,eco_changed_cells,6
+lmd_b,eco_changed_cells,8
 lmd_b,excepted_endpoints,10
 lmd_b,exceptions,7
-lmd_b,hold_slack_ns,0.069745
+lmd_b,hold_slack_ns,0.047125
 lmd_b,max_delays_ns,7
 lmd_b,period_ns,7.407
-lmd_b,power_mw,52.9682
-lmd_b,setup_slack_ns,0.542939
+lmd_b,power_mw,53.3473
+lmd_b,setup_slack_ns,0.585082
 lmd_b,synth_cells,27487
-lmd_b,timed_endpoints,25888
-lmd_b,wire_length_um,2.4407e+06
+lmd_b,timed_endpoints,26104
+lmd_b,wire_length_um,2.51426e+06
+lmd_b1,bench_row_cycles,129
+lmd_b1,cell_area_um2,673598
+lmd_b1,core_area_um2,3.45394e+06
+lmd_b1,die_area_um2,3.62046e+06
+lmd_b1,excepted_endpoints,10
+lmd_b1,exceptions,7
+lmd_b1,hold_slack_ns,0.041559
+lmd_b1,max_delays_ns,7
+lmd_b1,period_ns,7.407
+lmd_b1,power_mw,53.35
+lmd_b1,setup_slack_ns,0.584971
+lmd_b1,synth_cells,27573
+lmd_b1,timed_endpoints,26122
+lmd_b1,wire_length_um,2.54297e+06
