@@ -14,7 +14,7 @@ export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b synth-b1 eco-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -99,6 +99,7 @@ early: $(FLOW_OUT)/4_place.odb
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
+	$(MAKE) sources-b1
 	signoff run signoff/lmd_b1.toml --only design,bench --out $(BUILD)/signoff/ci-function-b1
 	$(MAKE) ci-flow
 
@@ -170,14 +171,18 @@ $(FLOW_B)/8_final.gds: $(FLOW_B)/8_final.odb flow/gds.py
 signoff-b: eco-b
 	signoff run signoff/lmd_b.toml
 
-# Revision B1: the RTL with the trailer flags switched on, synthesized
-# apart for the metal-only ECO on revision B
-B1_DEFINES := LMD_CONFIG_FLAGS
+# A later revision's sources: the frozen RTL, model and testbench copied
+# into the build folder with the revision's patch applied
+FROZEN_SOURCES := $(RTL_FILES) model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv
+SRC_B1 := $(BUILD)/src_b1
+sources-b1: FORCE
+	@sh scripts/revision_sources.sh eco/b1.patch $(SRC_B1) $(FROZEN_SOURCES)
+
+# Revision B1: the RTL with the trailer flags, synthesized apart for the
+# metal-only ECO on revision B
 SYNTH_B1 := $(BUILD)/synth_b1/$(TOP).v
-ifeq ($(RTL_DEFINES),)
-synth-b1: FORCE
-	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_DEFINES=$(B1_DEFINES)
-endif
+synth-b1: sources-b1
+	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_FILES="$(addprefix $(SRC_B1)/,$(RTL_FILES))"
 
 # Revision B1: a metal-only ECO on revision B's routed layout. The changed
 # registers' cones of B1's RTL are mapped onto the spare types, given

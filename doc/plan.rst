@@ -837,9 +837,10 @@ enabled one does. Reset clears the flags, and since the frame that runs at
 reset sends no trailer, a packet accepted before reset never shows in any
 trailer.
 
-The RTL builds the flags only when the define ``LMD_CONFIG_FLAGS`` is set,
-which is the case in revision B1 alone. The reference model and the testbench
-read the same define.
+The frozen sources (the RTL, the reference model and the testbench) have no
+flags. Revision B1's change to all three is the patch ``eco/b1.patch``, which
+``make sources-b1`` applies to a copy in the build folder, and revision B1
+is synthesized, simulated, proved and signed off from that copy alone.
 
 .. list-table::
    :header-rows: 1
@@ -1332,10 +1333,10 @@ Revision B1
 Revision B1 is revision B with the trailer flags (`Status trailer`_), made
 as a metal-only ECO on revision B's routed layout: the same cells in the
 same places, fill included, with only the wires of Metal1 to Metal3 and
-the vias between them changed. ``make eco-b1`` runs these steps from the
-RTL with ``LMD_CONFIG_FLAGS`` set:
+the vias between them changed. ``make eco-b1`` runs these steps from B1's
+copy of the frozen sources with ``eco/b1.patch`` applied:
 
-#. The RTL is synthesized with the define, by the same script as A's.
+#. B1's copy of the RTL is synthesized by the same script as A's.
 #. ``scripts/eco_cones.py`` simulates revision B's routed netlist and the
    new netlist on the same 2,048 random values of their registers (matched
    by name), macro outputs and inputs. A register or macro input whose

@@ -22,16 +22,6 @@ package lmd_model_pkg;
 
     localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
-    // Accepted-packet flags in trailer bits [4:2], revision B1 only
-`ifdef LMD_CONFIG_FLAGS
-    localparam bit CONFIG_FLAGS = 1'b1;
-`else
-    localparam bit CONFIG_FLAGS = 1'b0;
-`endif
-    localparam int ACCEPTED_CAMERA    = 0;
-    localparam int ACCEPTED_THRESHOLD = 1;
-    localparam int ACCEPTED_TABLE     = 2;
-
     // Schedule bounds of the specification, by which the runs pace their lines
     localparam int GO_AFTER_LINE_MAX = 40;
     localparam int SKIP_SETUP_MAX    = 32;
@@ -103,7 +93,6 @@ package lmd_model_pkg;
         int stream_errors;
         int rejected;
         int overruns;
-        bit [2:0] accepted;
         bit bg_default;
         bit disabled;
     } trailer_t;
@@ -158,8 +147,6 @@ package lmd_model_pkg;
         word[25:20] = 6'(saturate(trailer.stream_errors, 63));
         word[19:14] = 6'(saturate(trailer.rejected, 63));
         word[13:8]  = 6'(saturate(trailer.overruns, 63));
-        if (CONFIG_FLAGS)
-            word[4:2] = trailer.accepted;
         word[1]     = trailer.bg_default;
         word[0]     = trailer.disabled;
         return word;
@@ -170,9 +157,9 @@ package lmd_model_pkg;
             return $sformatf("record frame %0d row %0d columns %0d-%0d peak %0d",
                              word[61:54], word[53:45], word[44:36], word[35:27], word[15:0]);
         if (word[63:62] == 2'b10)
-            return $sformatf("trailer frame %0d merged %0d skipped %0d dropped %0d errors %0d rejected %0d overruns %0d reserved %03b accepted %03b bg_default %0d disabled %0d",
+            return $sformatf("trailer frame %0d merged %0d skipped %0d dropped %0d errors %0d rejected %0d overruns %0d bg_default %0d disabled %0d",
                              word[61:54], word[53:48], word[47:38], word[37:26], word[25:20],
-                             word[19:14], word[13:8], word[7:5], word[4:2], word[1], word[0]);
+                             word[19:14], word[13:8], word[1], word[0]);
         return $sformatf("word %016h of unknown type", word);
     endfunction
 
@@ -351,7 +338,6 @@ package lmd_model_pkg;
         int  rejected;
         int  skipped;
         int  overruns;
-        bit [2:0] accepted;
         longint sof_cycle;
         longint stop;
         row_expect rows[ROWS];
@@ -400,7 +386,6 @@ package lmd_model_pkg;
         bit [LINE_WORDS-1:0] line_known[int];
         int         stream_errors;
         int         rejected;
-        bit [2:0]   accepted;
         longint     rows_done;
         longint     rows_finished;
 
@@ -413,7 +398,6 @@ package lmd_model_pkg;
             end
             rows_done = NEVER;
             rows_finished = NEVER;
-            accepted = '0;
         endfunction
     endclass
 
@@ -977,7 +961,6 @@ package lmd_model_pkg;
                     end
                     camera_pending = camera;
                     camera_valid = 1;
-                    current.accepted[ACCEPTED_CAMERA] = 1;
                 end
                 TYPE_THRESHOLD: begin
                     threshold.t_c = int'(packet_payload[0][7:0]);
@@ -985,14 +968,12 @@ package lmd_model_pkg;
                     threshold.run_min = int'(packet_payload[1][8:0]);
                     threshold.run_max = int'(packet_payload[1][17:9]);
                     threshold_pending = threshold;
-                    current.accepted[ACCEPTED_THRESHOLD] = 1;
                 end
                 default: begin
                     if (packet_first <= table_cover && packet_first + packet_count > table_cover)
                         table_cover = packet_first + packet_count;
                     if (table_cover == ROWS)
                         table_complete = 1;
-                    current.accepted[ACCEPTED_TABLE] = 1;
                 end
             endcase
         endfunction
@@ -1051,7 +1032,6 @@ package lmd_model_pkg;
             result.bg_default = frame.enabled && !frame.bg_valid;
             result.stream_errors = frame.stream_errors;
             result.rejected = frame.rejected;
-            result.accepted = frame.accepted;
             result.sof_cycle = frame.sof_cycle;
             stop = (cut == NEVER) ? NEVER : cut + 1;
             result.stop = stop;
@@ -1321,7 +1301,6 @@ package lmd_model_pkg;
             result.has_trailer = with_trailer;
             result.stream_errors = current.stream_errors;
             result.rejected = current.rejected;
-            result.accepted = current.accepted;
             finished.push_back(result);
         endfunction
     endclass

@@ -1,14 +1,7 @@
 // Lane-marking detector
 
 module lmd #(
-    parameter int LANES = 4,
-
-    // Trailer flags of accepted configuration packets, in revision B1 alone
-`ifdef LMD_CONFIG_FLAGS
-    parameter bit CONFIG_FLAGS = 1'b1
-`else
-    parameter bit CONFIG_FLAGS = 1'b0
-`endif
+    parameter int LANES = 4
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -329,9 +322,7 @@ module lmd #(
         .bg_default_used (bg_default_used)
     );
 
-    lmd_extract #(
-        .CONFIG_FLAGS (CONFIG_FLAGS)
-    ) u_extract (
+    lmd_extract u_extract (
         .clk                (clk),
         .rst_n              (core_rst_n),
         .frame_sof          (frame_sof),
@@ -352,7 +343,6 @@ module lmd #(
         .row_skip           (row_skip),
         .ev_stream_error    (ev_stream_error),
         .ev_rejected_packet (ev_rejected_packet),
-        .ev_accepted_packet ({tbl_pkt_accept, thr_accept, cam_accept}),
         .ev_overrun         (ev_overrun),
         .fifo_free          (fifo_free),
         .rec_valid          (rec_valid),

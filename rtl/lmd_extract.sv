@@ -1,8 +1,6 @@
 // Run extraction and status trailer
 
-module lmd_extract #(
-    parameter bit CONFIG_FLAGS = 1'b0
-) (
+module lmd_extract (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        frame_sof,
@@ -20,7 +18,6 @@ module lmd_extract #(
     input  logic        bg_default_used,
     input  logic        ev_stream_error,
     input  logic        ev_rejected_packet,
-    input  logic [2:0]  ev_accepted_packet,
     input  logic        row_go,
     input  logic        row_skip,
     input  logic        ev_overrun,
@@ -133,7 +130,6 @@ module lmd_extract #(
     logic [5:0]  wait_overruns;
     logic        wait_default;
     logic        wait_disabled;
-    logic [2:0]  wait_flags;
 
     // Cancel rows in progress at a new frame or at line y + 4
     assign cancel = frame_sof | row_cancel;
@@ -354,7 +350,7 @@ module lmd_extract #(
     assign rec_valid = send_trailer | send_record;
     assign rec_data  = send_trailer
                      ? {2'b10, wait_frame, wait_merged, wait_skipped, wait_dropped, wait_stream,
-                        wait_rejected, wait_overruns, 3'd0, wait_flags, wait_default, wait_disabled}
+                        wait_rejected, wait_overruns, 6'd0, wait_default, wait_disabled}
                      : {2'b01, frame_number, q_row[0], q_first[0], q_last[0], 14'd0, q_peak[0]};
 
     // Track rows between go and end, which count as skipped when cancelled
@@ -465,43 +461,6 @@ module lmd_extract #(
         end else if (send_trailer) begin
             wait_valid <= 1'b0;
         end
-    end
-
-    // Flag the packet types accepted in each frame, with the same frame
-    // boundary, hand-over and merge as the counts
-    if (CONFIG_FLAGS) begin : g_flags
-        logic [2:0] frame_flags;
-        logic [2:0] flags_next;
-        logic [2:0] new_flags;
-
-        assign flags_next = frame_flags | ev_accepted_packet;
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n)
-                frame_flags <= 3'd0;
-            else if (frame_sof)
-                frame_flags <= 3'd0;
-            else
-                frame_flags <= flags_next;
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n)
-                new_flags <= 3'd0;
-            else if (frame_sof)
-                new_flags <= flags_next;
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n)
-                wait_flags <= 3'd0;
-            else if (new_valid && wait_valid && !send_trailer)
-                wait_flags <= wait_flags | new_flags;
-            else if (new_valid)
-                wait_flags <= new_flags;
-        end
-    end else begin : g_no_flags
-        assign wait_flags = 3'd0;
     end
 
 endmodule

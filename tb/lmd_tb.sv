@@ -269,7 +269,7 @@ module lmd_tb;
 
     // Configure after reset. The first frame is disabled, and single-beat lines bring its blanking soon.
     task automatic bootstrap(camera_t camera, threshold_t threshold, bit [31:0] entries[ROWS],
-                             bit sof_sent = 1'b0, bit with_threshold = 1'b1);
+                             bit sof_sent = 1'b0);
         while (release_pending || cycle < accept_from)
             @(posedge clk);
         if (!sof_sent)
@@ -279,8 +279,7 @@ module lmd_tb;
         push_idle(8);
         push_words(camera_packet(camera));
         push_idle(3);
-        if (with_threshold)
-            push_words(threshold_packet(threshold));
+        push_words(threshold_packet(threshold));
         push_idle(5);
         push_words(table_packet(entries, 0, 256));
         push_idle(2);
@@ -295,31 +294,12 @@ module lmd_tb;
 
     // Close the open frame with a pix_sof and wait for every trailer
     task automatic close_frames();
-        word_queue_t none;
-        close_frames_after(none, 0);
-    endtask
-
-    // Send the given packets in the last blanking, gap idle cycles ahead of the closing pix_sof
-    task automatic close_frames_after(word_queue_t words, int gap);
         wait_rows_done();
-        foreach (words[i])
-            push_beat(1'b0, i == words.size() - 1, words[i]);
-        push_idle(gap);
         push_beat(1'b1, 1'b1, 32'd0);
         wait_stream();
         wait_trailers(20000);
         frames_closed = 1;
     endtask
-
-    // Closed frames whose accepted-packet flags equal the given value
-    function int frames_with_flags(bit [2:0] value, int number = -1);
-        int count;
-        count = 0;
-        foreach (board.closed[k])
-            if (board.closed[k].accepted == value && (number < 0 || board.closed[k].number == number))
-                count++;
-        return count;
-    endfunction
 
     task automatic finish_run();
         if (!frames_closed)
@@ -529,24 +509,14 @@ module lmd_tb;
         push_words(camera_packet(camera_c));
         push_paced_frame(road_scene(camera_c, 23), 3, camera_c, table_c, 24);
 
-        // Same configuration again, so that stored background levels are used. The
-        // thresholds are sent again unchanged, two cycles ahead of pix_sof, so that frame 3
-        // carries the threshold flag alone.
+        // Same configuration again, so that stored background levels are used
         wait_rows_done();
-        progress("frame 4 with the same configuration and stored background levels, thresholds resent two cycles before pix_sof");
-        push_words(threshold_packet(threshold_b));
-        push_idle(1);
+        progress("frame 4 with the same configuration and stored background levels");
         push_paced_frame(road_scene(camera_c, 23), 4, camera_c, table_c, 24);
 
-        // Resend the same table with its check beat in the cycle before the closing pix_sof
-        progress("unchanged table ending in the cycle before the closing pix_sof");
-        close_frames_after(table_packet(table_c, 0, ROWS), 0);
+        close_frames();
         expect_true(records_of(2, 0) > 0, "row 0 of frame 2 gives records");
         expect_true(board.frames_enabled >= 3, "three enabled frames");
-        expect_true(frames_with_flags(3'b111, 1) == 1 && frames_with_flags(3'b111, 2) == 1,
-                    "frames 1 and 2 accept all three packet types, the last one in the cycle before pix_sof");
-        expect_true(frames_with_flags(3'b010, 3) == 1, "frame 3 accepts a threshold packet alone");
-        expect_true(frames_with_flags(3'b100, 4) == 1, "frame 4 accepts a row-table packet alone");
     endtask
 
     // Back-pressure with ready toggling, random, held low for 10,000 cycles and across frame ends
@@ -582,9 +552,6 @@ module lmd_tb;
         ready_low_left = 10000;
         ready_mode = READY_LOW;
 
-        // Unchanged camera, threshold and table packets end one, zero and two idle cycles
-        // ahead of the pix_sof of frames 5, 6 and 7, so that the trailers that merge carry
-        // one flag each
         wait_rows_done();
         progress("frames 4 to 6, pt_ready low from line 8 of frame 4 across three frame ends");
         push_paced_frame(road, 4, camera, entries, 24);
@@ -592,15 +559,10 @@ module lmd_tb;
         ready_low_left = 0;
         ready_mode = READY_LOW;
         wait_rows_done();
-        push_words(camera_packet(camera));
-        push_idle(1);
         push_paced_frame(road, 5, camera, entries, 24);
         wait_rows_done();
-        push_words(threshold_packet(threshold));
         push_paced_frame(road, 6, camera, entries, 24);
         wait_rows_done();
-        push_words(table_packet(entries, 0, ROWS));
-        push_idle(2);
         push_paced_frame(road, 7, camera, entries, 24);
         wait_frame_line(7, 4);
         progress("pt_ready released in frame 7");
@@ -615,7 +577,6 @@ module lmd_tb;
         close_frames();
         expect_true(board.dropped_total > 0, "records dropped for lack of room");
         expect_true(board.merged_trailers > 0, "a trailer merged into a waiting one");
-        expect_true(board.merged_flags > 0, "a merged trailer adds a flag to a waiting one that has its own");
     endtask
 
     // Release from reset with an access at E1 (ignored) or E3 (first taken)
@@ -690,19 +651,16 @@ module lmd_tb;
         progress("reset in mid-frame, pix_sof at the first edge after release");
         reset_with_access(0.3, 0);
 
-        // The threshold packet accepted before this reset is not sent again after it, so a
-        // threshold flag that survived the reset would show in the next trailer
         bootstrap(camera, threshold, entries);
         push_paced_frame(road, 1, camera, entries, 24);
         wait_rows_done();
-        push_words(threshold_packet(threshold));
         push_words(camera_packet(camera));
         push_words(table_packet(entries, 0, ROWS));
         while (!(model.packet_state == 1 && model.packet_type == TYPE_TABLE && model.packet_index >= 40))
             @(posedge clk);
-        progress("reset in mid-packet, pix_sof at the third edge after release, then no threshold packet");
+        progress("reset in mid-packet, pix_sof at the third edge after release");
         reset_with_access(0.6, 1);
-        bootstrap(camera, threshold, entries, 1'b1, 1'b0);
+        bootstrap(camera, threshold, entries, 1'b1);
 
         fractions[0] = 0.1;
         fractions[1] = 0.5;
@@ -736,26 +694,8 @@ module lmd_tb;
         wait_rows_done();
         test_mode = 1'b0;
         push_paced_frame(road, 2, camera, entries, 24);
-
-        // Drop rst_n 0.3 of a cycle after the edge that takes a threshold packet's check beat
-        wait_rows_done();
-        progress("reset in the cycle after a threshold packet's check beat, then no threshold packet");
-        push_words(threshold_packet(threshold));
-        while (!(model.current != null && model.current.accepted[ACCEPTED_THRESHOLD])) begin
-            @(posedge clk);
-            #(period_ns * 0.3);
-        end
-        drop_reset();
-        repeat (5) @(posedge clk);
-        #(period_ns * 0.5);
-        rst_n = 1'b1;
-        release_pending = 1;
-        bootstrap(camera, threshold, entries, 1'b0, 1'b0);
-        push_paced_frame(road, 1, camera, entries, 24);
         close_frames();
         expect_true(board.frames_enabled >= 2, "enabled frames after the resets");
-        expect_true(frames_with_flags(3'b101, 0) == 2,
-                    "two frames 0 after a reset that took a threshold packet send no threshold flag");
         expect_true(reset_transfers > 0, "a word transferred after rst_n fell");
         expect_true(withdrawn > 0, "an offered word withdrawn by reset");
     endtask
@@ -836,15 +776,9 @@ module lmd_tb;
         push_idle(20);
         push_words(camera_packet(camera));
 
-        progress("frame 2, then a camera packet that fails only its field check, a threshold packet with a bad check word and a row-table packet cut by pix_sof after 300 beats");
+        progress("frame 2, then a row-table packet cut by pix_sof after 300 beats");
         push_paced_frame(road, 2, camera, table_a, 24);
         wait_rows_done();
-        camera_bad = camera;
-        camera_bad.x_c = 1920;
-        push_words(camera_packet(camera_bad));
-        words = threshold_packet(threshold);
-        words[$] ^= 32'h0001_0000;
-        push_words(words);
         words = table_packet(table_b, 0, ROWS);
         for (int i = 0; i < 301; i++)
             push_beat(1'b0, 1'b0, words[i]);
@@ -889,10 +823,9 @@ module lmd_tb;
             push_line(road, 9, line, line == 0, LINE_WORDS, LINE_WORDS - 1, gap[line]);
         push_line(road, 9, 12, 0, 100, -1, 3000);
 
-        progress("frame 9 after the early pix_sof, then an accepted half table and a reset in mid-table");
+        progress("frame 9 after the early pix_sof, then a reset in mid-table");
         push_paced_frame(road, 10, camera, table_a, 24);
         wait_rows_done();
-        push_words(table_packet(table_a, 0, 256));
         push_words(camera_packet(camera));
         words = table_packet(table_b, 0, ROWS);
         for (int i = 0; i < 200; i++)
@@ -900,11 +833,9 @@ module lmd_tb;
         wait_stream();
         reset_with_access(0.4, 0);
 
-        progress("after reset: a row-table packet ahead of the first pix_sof is discarded, and the table is incomplete until it is sent whole");
+        progress("after reset: the table is incomplete until it is sent whole");
         while (release_pending || cycle < accept_from)
             @(posedge clk);
-        push_words(table_packet(table_a, 0, 16));
-        push_idle(4);
         push_beat(1'b1, 1'b1, 32'd0);
         for (int line = 1; line < 1080; line++)
             push_beat(1'b0, 1'b1, 32'(line));
@@ -942,12 +873,6 @@ module lmd_tb;
         close_frames();
         expect_true(board.frames_enabled == enabled_before + 1 && board.records > records_before,
                     "records from the frame after the wrap");
-        expect_true(closed_frame(1) != null && closed_frame(1).accepted == 3'b001,
-                    "frame 1 accepts its last camera packet among rejected ones of each type");
-        expect_true(closed_frame(2) != null && closed_frame(2).accepted == 3'b000 && closed_frame(2).rejected >= 3,
-                    "frame 2 rejects packets of each type and accepts none");
-        expect_true(frames_with_flags(3'b011, 0) == 1,
-                    "frame 0 after the reset accepts camera and threshold packets but no table, before or after the reset");
     endtask
 
     // Rows at the limits of the schedule and the arithmetic

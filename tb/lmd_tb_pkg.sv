@@ -274,7 +274,6 @@ package lmd_tb_pkg;
         int       records;
         int       trailers;
         int       merged_trailers;
-        int       merged_flags;
         int       dropped_total;
         int       frames_closed;
         int       frames_enabled;
@@ -296,7 +295,6 @@ package lmd_tb_pkg;
             records = 0;
             trailers = 0;
             merged_trailers = 0;
-            merged_flags = 0;
             dropped_total = 0;
             frames_closed = 0;
             frames_enabled = 0;
@@ -365,8 +363,6 @@ package lmd_tb_pkg;
             int errors_sum, rejected_sum;
             int records_min, records_max;
             bit bg_default, disabled;
-            bit [2:0] accepted;
-            bit [2:0] later;
             int dropped;
             int queue_limit;
             int seen;
@@ -382,15 +378,6 @@ package lmd_tb_pkg;
             if (merged > 0)
                 merged_trailers++;
 
-            // Count merges in which a later frame adds a flag to a waiting one that has its own
-            if (merged > 0 && group[0].accepted != 0) begin
-                later = '0;
-                for (int j = 1; j <= merged; j++)
-                    later |= group[j].accepted;
-                if ((later & ~group[0].accepted) != 0)
-                    merged_flags++;
-            end
-
             skipped = 0;
             overruns = 0;
             errors_sum = 0;
@@ -400,7 +387,6 @@ package lmd_tb_pkg;
             queue_limit = 0;
             bg_default = 0;
             disabled = 0;
-            accepted = '0;
             foreach (group[j]) begin
                 skipped += group[j].skipped;
                 overruns += group[j].overruns;
@@ -411,7 +397,6 @@ package lmd_tb_pkg;
                 queue_limit += group[j].queue_drops();
                 bg_default |= group[j].bg_default;
                 disabled |= !group[j].enabled;
-                accepted |= group[j].accepted;
                 frames_closed++;
                 if (group[j].enabled)
                     frames_enabled++;
@@ -423,7 +408,7 @@ package lmd_tb_pkg;
             dropped_total += dropped;
             expected = '{frame: group[0].number, merged: merged, skipped: skipped, dropped: dropped,
                          stream_errors: errors_sum, rejected: rejected_sum, overruns: overruns,
-                         accepted: accepted, bg_default: bg_default, disabled: disabled};
+                         bg_default: bg_default, disabled: disabled};
             if (make_trailer(expected) != trailer)
                 fail($sformatf("%s differs from the model's %s", record_text(trailer),
                                record_text(make_trailer(expected))));

@@ -1,0 +1,41 @@
+#!/bin/sh
+# Revision sources from the frozen text and a patch
+set -eu
+patch_file=$1
+out=$2
+shift 2
+
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+# Copy the frozen text
+for file in "$@"; do
+    mkdir -p "$work/$(dirname "$file")"
+    cp "$file" "$work/$file"
+done
+
+# Apply the revision's patch, refusing fuzz and rejects
+if ! patch -p1 -d "$work" --batch --forward --fuzz=0 --no-backup-if-mismatch -s < "$patch_file"; then
+    echo "sources: $patch_file does not apply to the frozen text" >&2
+    exit 1
+fi
+if find "$work" -name '*.rej' -o -name '*.orig' | grep -q .; then
+    echo "sources: $patch_file left rejects" >&2
+    exit 1
+fi
+
+# Replace a file of the copy only where its content differs, so that the
+# stages behind it keep their dates
+changed=0
+for file in "$@"; do
+    mkdir -p "$out/$(dirname "$file")"
+    if ! cmp -s "$work/$file" "$out/$file"; then
+        cp "$work/$file" "$out/$file"
+        changed=$((changed + 1))
+    fi
+done
+patched=0
+for file in "$@"; do
+    cmp -s "$file" "$out/$file" || patched=$((patched + 1))
+done
+echo "sources: $out from $patch_file, $patched files patched, $changed replaced"
