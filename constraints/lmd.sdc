@@ -10,7 +10,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Revision B, and B1 on it, keep the clock and budgets, with a larger hold
-# margin and faster edges for the aging guard band
+# margin and faster edges for the aging guard band. Revision C, the 160 MHz
+# grade, keeps B's margins.
 set lmd_revision A
 if {[info exists ::env(LMD_REVISION)]} {
     set lmd_revision $::env(LMD_REVISION)
@@ -18,7 +19,7 @@ if {[info exists ::env(LMD_REVISION)]} {
 if {[info exists ::LMD_REVISION]} {
     set lmd_revision $::LMD_REVISION
 }
-if {$lmd_revision in {B B1}} {
+if {$lmd_revision in {B B1 C}} {
     set lmd_hold_margin 0.06
     set lmd_max_slew 0.8
 } else {
@@ -26,9 +27,13 @@ if {$lmd_revision in {B B1}} {
     set lmd_max_slew 1.2
 }
 
-# Core clock
+# Core clock. The bound on the asynchronous inputs stays under one period.
+set lmd_async_bound 7.0
 if {$lmd_mode eq "shift"} {
     set lmd_period 40.0
+} elseif {$lmd_revision eq "C"} {
+    set lmd_period 6.25
+    set lmd_async_bound 6.0
 } else {
     set lmd_period 7.407
 }
@@ -89,10 +94,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 # through a synchronizer, so its assertion only needs a bound, and the test
 # controls are static in each mode.
 if {$lmd_mode ne "shift"} {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]  ;# reset assertion is asynchronous, bounded to one period
+    set_max_delay $lmd_async_bound -ignore_clock_latency -from [get_ports rst_n]  ;# reset assertion is asynchronous, bounded to one period
     set_false_path -hold -from [get_ports rst_n]                      ;# reset release is taken through the synchronizer
 }
 if {$lmd_mode eq "flow"} {
-    set_max_delay 7.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]  ;# static test controls, bounded for the layout
+    set_max_delay $lmd_async_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]  ;# static test controls, bounded for the layout
     set_false_path -hold -from [get_ports {scan_en test_mode}]                      ;# static test controls have no hold requirement
 }
