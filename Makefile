@@ -10,11 +10,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export FLOW_DIR   := $(CURDIR)/flow
 export BUILD_DIR  := $(CURDIR)/$(FLOW_OUT)
 export SDC_FILE   := $(CURDIR)/$(SDC)
-export NETLIST    := $(CURDIR)/$(BUILD)/synth/$(TOP).v
+export NETLIST     = $(CURDIR)/$(SYNTH_DIR)/$(TOP).v
+export LMD_OUTLINE_DEF ?=
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 project-checks early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -47,10 +48,10 @@ $(ARRANGEMENT): FORCE
 	@mkdir -p $(FLOW_OUT)
 	@echo $(LMD_FLOORPLAN) | cmp -s - $@ || echo $(LMD_FLOORPLAN) > $@
 
-$(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(BUILD)/synth/$(TOP).v,floorplan.tcl))
+$(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(SYNTH_DIR)/$(TOP).v $(LMD_OUTLINE_DEF),floorplan.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_COMMON) $(ARRANGEMENT) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
-$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
-$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
+$(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/capture_place_c.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
+$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
 $(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
@@ -94,13 +95,15 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def --out $(BUILD)/signoff/ci-early
 
 # What CI runs: the sign-off command's function checks, the testbench on
-# revision B1's RTL, the flow through global placement with its checks, and
-# equivalence of the placed netlist
+# revision B1's and revision C's RTL, the flow through global placement
+# with its checks, and equivalence of the placed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 	$(MAKE) sources-b1
 	signoff run signoff/lmd_b1.toml --only design,bench --out $(BUILD)/signoff/ci-function-b1
+	$(MAKE) sources-c
+	signoff run signoff/lmd_c.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-c
 	$(MAKE) ci-flow
 
 ci-flow: place floorplan-check early
@@ -110,10 +113,11 @@ ci-flow: place floorplan-check early
 # command on both revisions and the project's own checks. SIGNOFF_FLAGS can
 # add --record.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-b eco-b1 views
+signoff: gds eco-b eco-b1 layout-c views
 	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b1.toml --out $(BUILD)/signoff/lmd_b1 $(SIGNOFF_FLAGS)
+	signoff run signoff/lmd_c.toml --out $(BUILD)/signoff/lmd_c $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 # The project's own checks of what the sign-off command does not measure
@@ -149,6 +153,34 @@ project-checks: floorplan-check
 	    $(BUILD)/signoff/lmd_b1/report.json $(BUILD)/reports/eco_b1_record.rst
 	$(MAKE) clock-skew
 	$(MAKE) revision-equivalence
+	$(MAKE) project-checks-c
+
+# A project check whose miss stands in signoff/pending under its key: the
+# check still runs and prints its failure, and the run goes on only if the
+# key is listed. $(call listed_check,KEY,COMMAND)
+listed_check = $(2) || { grep -q '^$(1) ' signoff/pending \
+    && echo "project check $(1) failed and is listed in signoff/pending"; }
+
+# The project's own checks of revision C: the floorplan of its outline,
+# scan shift, the four-state reset on its RTL and netlist, stack traffic,
+# slew, the hold-buffer share, clock skew and the read-clock window, and
+# the proof that its output stage equals the frozen one
+project-checks-c: layout-c
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_C)/2_floorplan.def floorplan
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_C)/4_place.def placed
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_C)/8_final.v
+	$(MAKE) xcheck RTL_FILES="$(C_RTL_FILES)"
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_C)/8_final.v XCHECK_PLUSARGS=+stitched
+	@mkdir -p $(BUILD)/reports
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_C)/8_final.def \
+	    $(BUILD)/reports/stack_traffic_c.rst --strict
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_C)/8_final.odb SLEW_REVISION=C SLEW_TARGET=0.8 \
+	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_c SLEW_REPORT=$(BUILD)/reports/slew_nets_c.txt \
+	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_c.log,scripts/slew_nets.tcl)
+	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_C)/8_final.def
+	$(call listed_check,clock_skew_c,SKEW_DEF=$(FLOW_C)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c \
+	    openroad -exit -no_splash scripts/clock_skew.tcl)
+	sh tests/formal/out_fifo_eq.sh $(BUILD)/formal
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
@@ -224,6 +256,26 @@ $(FLOW_B1)/8_final.odb: $(FLOW_B1)/8_final.sum
 $(FLOW_B1)/8_final.gds: $(FLOW_B1)/8_final.odb flow/gds.py
 	python3 flow/gds.py $(FLOW_B1)/8_final.def $@
 
+# Revision C, the 160 MHz grade: revision B's function laid out again from
+# the RTL with C's patch, in B's outline with B's pin positions, by the same
+# scripts as A chosen by revision
+SRC_C := $(BUILD)/src_c
+SYNTH_C_DIR := $(BUILD)/synth_c
+FLOW_C := $(BUILD)/flow_c
+C_RTL_FILES = $(addprefix $(SRC_C)/,$(RTL_FILES))
+C_MAKE = LMD_REVISION=C $(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_C_DIR) RTL_FILES="$(C_RTL_FILES)" \
+    FLOW_OUT=$(FLOW_C) LMD_OUTLINE_DEF=$(CURDIR)/$(FLOW_B)/8_final.def
+sources-c: FORCE
+	@sh scripts/revision_sources.sh eco/c.patch $(SRC_C) $(FROZEN_SOURCES)
+synth-c: sources-c
+	$(C_MAKE) $(SYNTH_C_DIR)/$(TOP).v
+place-c: synth-c $(FLOW_B)/8_final.odb
+	$(C_MAKE) place
+groute-c: synth-c $(FLOW_B)/8_final.odb
+	$(C_MAKE) groute
+layout-c: synth-c $(FLOW_B)/8_final.odb
+	$(C_MAKE) gds
+
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports
 clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb $(FLOW_B1)/8_final.odb scripts/clock_skew.tcl
@@ -289,13 +341,14 @@ endef
 $(eval $(call view_rules,A,$(FLOW_OUT)))
 $(eval $(call view_rules,B,$(FLOW_B)))
 $(eval $(call view_rules,B1,$(FLOW_B1)))
+$(eval $(call view_rules,C,$(FLOW_C)))
 
-views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1)
+views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1) $(VIEW_FILES_C)
 
 # Copy the built LEF and Liberty of every revision into views/ to be
 # committed
 views-update: views
-	for revision in A B B1; do \
+	for revision in A B B1 C; do \
 	    mkdir -p views/$$revision; \
 	    cp $(VIEW_DIR)/$$revision/lmd.lef $(VIEW_DIR)/$$revision/lmd_*.lib views/$$revision/; \
 	done

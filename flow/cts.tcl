@@ -15,45 +15,52 @@ clock_tree_synthesis \
     -max_skew 0.15
 set_propagated_clock [all_clocks]
 
-# Clock each line-buffer bank's read port from one level above the tree's
-# buffer that reaches it, so that the bank runs ahead of its capture
-# registers, as the plan's read budget wants. The parent net keeps the
-# kit's fanout limit. The write port stays where the tree put it.
-set block [ord::get_db_block]
-set moved_banks 0
-set banks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match *line_buffer* [$inst getName]]} {
-        lappend banks $inst
-    }
-}
-foreach bank $banks {
-    set pin [$bank findITerm B_CLK]
-    set net [$pin getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+# Revision C clocks every SRAM's read port ahead of its capture registers
+# inside a window. The earlier revisions clock each line-buffer bank's
+# read port from one level above its tree buffer.
+if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) eq "C"} {
+    source $::env(FLOW_DIR)/read_clocks.tcl
+} else {
+    # Clock each line-buffer bank's read port from one level above the tree's
+    # buffer that reaches it, so that the bank runs ahead of its capture
+    # registers, as the plan's read budget wants. The parent net keeps the
+    # kit's fanout limit. The write port stays where the tree put it.
+    set block [ord::get_db_block]
+    set moved_banks 0
+    set banks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match *line_buffer* [$inst getName]]} {
+            lappend banks $inst
         }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set parent [[$driver findITerm A] getNet]
-    set loads 0
-    foreach iterm [$parent getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
+    foreach bank $banks {
+        set pin [$bank findITerm B_CLK]
+        set net [$pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set parent [[$driver findITerm A] getNet]
+        set loads 0
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads + 1 > 8} continue
+        $pin disconnect
+        $pin connect $parent
+        incr moved_banks
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
         }
     }
-    if {$loads + 1 > 8} continue
-    $pin disconnect
-    $pin connect $parent
-    incr moved_banks
-    if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-    }
+    puts "cts: $moved_banks line-buffer read clocks taken one level up"
 }
-puts "cts: $moved_banks line-buffer read clocks taken one level up"
 
 # Bring the tree's last buffers for the capture registers into their
 # channels

@@ -40,6 +40,41 @@ set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set die_height [expr {ceil($die_height / 3.78) * 3.78}]
 set die_width [expr {ceil(1.5 * $die_height / 0.48) * 0.48}]
+
+# Revision C takes revision B's die and pin positions from B's routed
+# layout, so that it drops into the chip's floorplan in B's place
+set outline_def ""
+if {[info exists ::env(LMD_OUTLINE_DEF)]} {
+    set outline_def $::env(LMD_OUTLINE_DEF)
+}
+set outline_pins {}
+if {$outline_def ne ""} {
+    set def_file [open $outline_def]
+    set def_units 0
+    set pin ""
+    set in_pins 0
+    while {[gets $def_file line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> width height]} {
+            set die_width [expr {double($width) / $def_units}]
+            set die_height [expr {double($height) / $def_units}]
+        } elseif {[regexp {^PINS } $line]} {
+            set in_pins 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {$in_pins && [regexp {^\s*- (\S+) \+ NET \S+ \+ DIRECTION} $line -> name]} {
+            set pin [expr {[string match {*SPECIAL*} $line] ? "" : $name}]
+        } elseif {$pin ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            set pin_layer $layer
+            set pin_size [list [expr {double($x1 - $x0) / $def_units}] [expr {double($y1 - $y0) / $def_units}]]
+        } elseif {$pin ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+            lappend outline_pins [list $pin $pin_layer [expr {double($x) / $def_units}] [expr {double($y) / $def_units}] $pin_size]
+            set pin ""
+        }
+    }
+    close $def_file
+    puts [format "floorplan: outline and %d pins of %s" [llength $outline_pins] [file tail $outline_def]]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site CoreSite \
@@ -279,7 +314,17 @@ if {$style eq "column"} {
 # Point port on the east edge at the FIFO channel
 set_io_pin_constraint -region right:[expr {$fifo_channel_y0 - 30}]-[expr {$fifo_channel_y1 + 30}] -pin_names {pt_valid pt_ready pt_data[*]}
 set_io_pin_constraint -region bottom:[expr {$south_middle - 60}]-[expr {$south_middle + 60}] -pin_names {clk rst_n scan_en test_mode scan_in[*] scan_out[*]}
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.0
+if {$outline_def eq ""} {
+    place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.0
+} else {
+    foreach entry $outline_pins {
+        lassign $entry name layer x y size
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -placed_status
+    }
+    if {[llength $outline_pins] != [llength [$block getBTerms]]} {
+        error "floorplan: [llength $outline_pins] pins in the outline, [llength [$block getBTerms]] in the design"
+    }
+}
 
 # Swap every flop for its scan twin
 source $::env(FLOW_DIR)/scan_swap.tcl

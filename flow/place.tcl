@@ -24,6 +24,11 @@ global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 # spare flops join them
 source $::env(FLOW_DIR)/spares.tcl
 
+# Revision C fixes the other SRAMs' capture registers beside their read pins
+if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) eq "C"} {
+    source $::env(FLOW_DIR)/capture_place_c.tcl
+}
+
 # Stitch the chains by location, build the trees of the high-fanout nets,
 # and place again from there with timing
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -21,6 +21,10 @@ set group_titles {
 }
 set lead_budget 0.4
 
+# Read-clock window of revision C, held at the slow corner alone
+set read_lead_min 0.15
+set read_lead_max 0.40
+
 proc fail {message} {
     puts "clock_skew: FAIL $message"
     exit 1
@@ -139,7 +143,7 @@ if {![info exists ::env(SKEW_STEP)]} {
         puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" $corner "group or SRAM clock pin" pins min mean max skew]
         foreach row $rows {
             lassign $row row_corner group pin count low mean high skew
-            if {$row_corner ne $corner || $group eq "lead"} continue
+            if {$row_corner ne $corner || $group in {lead read}} continue
             if {$pin eq ""} {
                 puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" "" [dict get $group_titles $group] $count $low $mean $high $skew]
             } else {
@@ -147,18 +151,48 @@ if {![info exists ::env(SKEW_STEP)]} {
             }
         }
     }
-    # The plan's read budget: each bank's read clock no later than any of
-    # its capture registers, and at most 0.4 ns ahead of them
     set misses {}
-    puts $handle ""
-    puts $handle "Line-buffer read clock ahead of its own 32 capture registers (ns): the plan wants 0 to $lead_budget."
-    puts $handle [format "%-4s  %-58s %7s %7s %7s" corner bank least mean most]
-    foreach row $rows {
-        lassign $row row_corner group pin count low mean high skew
-        if {$group ne "lead"} continue
-        puts $handle [format "%-4s  %-58s %7s %7s %7s" $row_corner $pin $low $mean $high]
-        if {$low < 0.0 || $high > $lead_budget} {
-            lappend misses "$row_corner $pin: $low to $high ns"
+    if {$revision eq "C"} {
+
+        # Hold every SRAM's read clock inside the window at the slow corner.
+        # The other corners are shown only, since the lead scales with the
+        # delay of the tree.
+        puts $handle ""
+        puts $handle "SRAM read clock ahead of its own capture registers (ns): the plan's window for revision C is $read_lead_min to $read_lead_max at the slow corner."
+        puts $handle "The typical and fast corners are shown and not held to the window."
+        puts $handle [format "%-4s  %-58s %5s %7s %7s %7s" corner "read clock pin" flops least mean most]
+        set checked 0
+        foreach row $rows {
+            lassign $row row_corner group pin count low mean high skew
+            if {$group ne "read"} continue
+            puts $handle [format "%-4s  %-58s %5s %7s %7s %7s" $row_corner $pin $count $low $mean $high]
+            if {$row_corner ne "slow"} continue
+            incr checked
+            if {![string is integer -strict $count] || $count < 1} {
+                lappend misses "$pin has no capture register"
+            } elseif {![string is double -strict $low] || ![string is double -strict $high]} {
+                lappend misses "unreadable lead at $pin: $low to $high"
+            } elseif {$low < $read_lead_min || $high > $read_lead_max} {
+                lappend misses "read clock outside the window $read_lead_min to $read_lead_max, slow $pin: $low to $high ns"
+            }
+        }
+        if {$checked != $sram_count} {
+            lappend misses "$checked SRAM read clocks with leads at the slow corner, not $sram_count"
+        }
+    } else {
+
+        # The plan's read budget: each bank's read clock no later than any of
+        # its capture registers, and at most 0.4 ns ahead of them
+        puts $handle ""
+        puts $handle "Line-buffer read clock ahead of its own 32 capture registers (ns): the plan wants 0 to $lead_budget."
+        puts $handle [format "%-4s  %-58s %7s %7s %7s" corner bank least mean most]
+        foreach row $rows {
+            lassign $row row_corner group pin count low mean high skew
+            if {$group ne "lead"} continue
+            puts $handle [format "%-4s  %-58s %7s %7s %7s" $row_corner $pin $low $mean $high]
+            if {$low < 0.0 || $high > $lead_budget} {
+                lappend misses "read clock outside the budget, $row_corner $pin: $low to $high ns"
+            }
         }
     }
     close $handle
@@ -169,7 +203,7 @@ if {![info exists ::env(SKEW_STEP)]} {
     }
     close $handle
     foreach miss $misses {
-        puts "clock_skew: FAIL read clock outside the budget, $miss"
+        puts "clock_skew: FAIL $miss"
     }
     if {[llength $misses]} {
         exit 1
@@ -289,6 +323,7 @@ foreach clock [all_clocks] {
     dict set clock_edges "[get_name $clock] v" [sta::time_sta_ui [lindex $waveform 1]]
 }
 set arrival {}
+set register_arrival {}
 set clocked_macros {}
 set register_count 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -317,6 +352,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
         continue
     }
     incr register_count
+    dict set register_arrival $cell $found
     set member 0
     if {[dict exists $capture $cell]} {
         dict set arrival capture $name $found
@@ -374,24 +410,70 @@ foreach name [lsort -dictionary [dict keys $sram_pins]] {
     puts $handle [row $corner sram $name [list [dict get $sram_pins $name]]]
 }
 
-# How far each bank's read clock runs ahead of its own capture registers
-foreach bank [lsort -dictionary $banks] {
-    if {![regexp {g_bank\[(\d+)\]} $bank -> index]} {
-        fail "unparsed bank name $bank"
-    }
-    set clock_pin $bank/B_CLK
-    if {![dict exists $sram_pins $clock_pin]} {
-        fail "no arrival at $clock_pin"
-    }
-    set leads {}
-    dict for {name time} [dict get $arrival capture] {
-        if {[string match "u_fetch.u_line_buffer.captured\\\[$index\\\]*" $name]} {
-            lappend leads [expr {$time - [dict get $sram_pins $clock_pin]}]
+# Revision C: how far every SRAM's read clock runs ahead of its capture
+# registers, taken as the flow takes them from the read-data pins
+if {$revision eq "C"} {
+    foreach name [lsort -dictionary $macros] {
+        set pins [get_pins -of_objects [sta::find_instance $name]]
+        set port A
+        if {"B_CLK" in [lmap pin $pins {get_name $pin}]} {
+            set port B
         }
+        set clock_pin $name/${port}_CLK
+        if {![dict exists $sram_pins $clock_pin]} {
+            fail "no arrival at $clock_pin"
+        }
+        set outputs {}
+        foreach pin $pins {
+            if {[string match "${port}_DOUT*" [get_name $pin]]} {
+                lappend outputs $pin
+            }
+        }
+        if {![llength $outputs]} {
+            fail "$name has no ${port}_DOUT pins"
+        }
+
+        # Collect the capture registers and their leads
+        set registers {}
+        foreach path_end [find_timing_paths -from $outputs -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            if {[$path_end is_check]} {
+                dict set registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+            }
+        }
+        if {![dict size $registers]} {
+            fail "$name has no capture register on its ${port}_DOUT pins"
+        }
+        set leads {}
+        foreach register [dict keys $registers] {
+            if {![dict exists $register_arrival $register]} {
+                fail "capture register $register of $name has no clock arrival"
+            }
+            lappend leads [expr {[dict get $register_arrival $register] - [dict get $sram_pins $clock_pin]}]
+        }
+        puts "clock_skew: $corner: $clock_pin, [llength $leads] capture registers"
+        puts $handle [row $corner read $clock_pin $leads]
     }
-    if {[llength $leads] != 32} {
-        fail "bank $index has [llength $leads] capture registers, not 32"
+} else {
+
+    # How far each bank's read clock runs ahead of its own capture registers
+    foreach bank [lsort -dictionary $banks] {
+        if {![regexp {g_bank\[(\d+)\]} $bank -> index]} {
+            fail "unparsed bank name $bank"
+        }
+        set clock_pin $bank/B_CLK
+        if {![dict exists $sram_pins $clock_pin]} {
+            fail "no arrival at $clock_pin"
+        }
+        set leads {}
+        dict for {name time} [dict get $arrival capture] {
+            if {[string match "u_fetch.u_line_buffer.captured\\\[$index\\\]*" $name]} {
+                lappend leads [expr {$time - [dict get $sram_pins $clock_pin]}]
+            }
+        }
+        if {[llength $leads] != 32} {
+            fail "bank $index has [llength $leads] capture registers, not 32"
+        }
+        puts $handle [row $corner lead $bank $leads]
     }
-    puts $handle [row $corner lead $bank $leads]
 }
 close $handle

@@ -1,0 +1,249 @@
+# Read clocks ahead of their capture registers
+
+# Every SRAM whose read data are captured in the next cycle takes its read
+# clock from a buffer of its own on the tree net whose arrival puts the
+# macro ahead of its capture registers inside the plan's window (Revision C,
+# Read clocks). The window is held against the earliest and the latest
+# capture register of each macro at the slow corner.
+set read_lead_min 0.15
+set read_lead_max 0.40
+set read_buffer sg13g2_buf_4
+set read_reach 250.0
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+estimate_parasitics -placement
+
+# Late arrival of the clock's rising edge at a pin, at the slow corner
+proc lmd_clock_arrival {pin} {
+    sta::with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_full_name $pin]]
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^\((\S+) \^\) r (\S+):(\S+) f} [string trim $line] -> clock early late]} {
+            if {[string is double -strict $late]} {
+                return $late
+            }
+        }
+    }
+    error "read_clocks: no clock arrival at [get_full_name $pin]"
+}
+
+# Driver instance of a net, or "" for the clock port
+proc lmd_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# True if a clock net is reached from the port through buffers alone, so
+# that no clock gate stands between the root and a macro hung on it
+proc lmd_free_clock_net {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [lmd_net_driver $net]
+        if {$driver eq ""} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Loads on a net
+proc lmd_net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# Center of an instance's pin in microns
+proc lmd_iterm_xy {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Free clock nets of the tree with their driver's arrival and place
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver [lmd_net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    if {![lmd_free_clock_net $net]} continue
+    set output [$driver findITerm X]
+    set output_pin [get_pins -of_objects [sta::find_instance [string map {\\ ""} [$driver getName]]] -filter "direction == output"]
+    lappend tree_nets [list $net [lmd_clock_arrival $output_pin] {*}[lmd_iterm_xy $output]]
+}
+puts "read_clocks: [llength $tree_nets] free tree nets"
+
+# Read clock pins of the macros: port B of the two-port macros, the only
+# port of the single-port ones
+set read_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm B_CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm A_CLK]
+    }
+    lappend read_pins $pin
+}
+
+set moved 0
+set buffered 0
+foreach pin $read_pins {
+    set inst [$pin getInst]
+    set inst_name [string map {\\ ""} [$inst getName]]
+    set port [string index [[$pin getMTerm] getName] 0]
+
+    # Capture registers: the ends of timed paths from the read data
+    set outputs {}
+    foreach output [get_pins -of_objects [sta::find_instance $inst_name] -filter "direction == output"] {
+        if {[string match "${port}_DOUT*" [get_name $output]]} {
+            lappend outputs $output
+        }
+    }
+    set capture_arrivals {}
+    foreach path_end [find_timing_paths -from $outputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![$path_end is_check]} continue
+        set register [[get_property $path_end endpoint] instance]
+        set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+        lappend capture_arrivals [lmd_clock_arrival $clock_pin]
+    }
+    if {![llength $capture_arrivals]} {
+        error "read_clocks: $inst_name has no capture register"
+    }
+    set earliest [tcl::mathfunc::min {*}$capture_arrivals]
+    set latest [tcl::mathfunc::max {*}$capture_arrivals]
+
+    # Macro arrival that puts every capture register inside the window,
+    # taken a third of the way from its early end, because the routed
+    # tree ran the capture registers' branches about 0.15 ns further
+    # ahead than this stage's estimate (run record 19)
+    set low [expr {$latest - $read_lead_max}]
+    set high [expr {$earliest - $read_lead_min}]
+    set goal [expr {$low + ($high - $low) / 3.0}]
+    if {$low > $high} {
+        puts [format "read_clocks: %s capture registers spread %.3f ns, over the window" $inst_name [expr {$latest - $earliest}]]
+    }
+
+    # Pick the tree net whose arrival through a buffer of the macro's own
+    # comes nearest the goal, looking farther out until one comes within
+    # 50 ps. A pin hung on a tree net directly loaded that net with its wire
+    # and slowed every register below it, by up to 0.2 ns in one trial. An arrival after the goal counts three times, since a late
+    # macro loses lead where the routed tree runs faster than this estimate.
+    # A buffer adds about its light-load delay; the wire is taken at
+    # 0.1 ps/um.
+    lassign [lmd_iterm_xy $pin] pin_x pin_y
+    set best ""
+    foreach reach [list $read_reach [expr {2 * $read_reach}] [expr {4 * $read_reach}]] {
+        set best_error 1e9
+        foreach entry $tree_nets {
+            lassign $entry net arrival net_x net_y
+            set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
+            if {$distance > $reach} continue
+            if {[lmd_net_loads $net] + 1 > 8} continue
+            foreach via {buffer} delay {0.13} {
+                set estimate [expr {$arrival + $delay + 0.0001 * $distance}]
+                set error [expr {$estimate > $goal ? 3.0 * ($estimate - $goal) : $goal - $estimate}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best [list $net $via $estimate]
+                }
+            }
+        }
+        if {$best ne "" && $best_error < 0.05} break
+    }
+    if {$best eq ""} {
+        error "read_clocks: no tree net with a free load within [expr {4 * $read_reach}] um of $inst_name"
+    }
+    lassign $best net via estimate
+    if {$estimate < $low || $estimate > $high} {
+        error [format "read_clocks: %s would arrive at %.3f ns, outside %.3f to %.3f" $inst_name $estimate $low $high]
+    }
+
+    # Hang the pin on the chosen net, through its own buffer if needed
+    set old_net [$pin getNet]
+    $pin disconnect
+    if {$via eq "buffer"} {
+        set buffer_name "read_clock_buf_$moved"
+        set buffer_net [odb::dbNet_create $block "read_clock_$moved"]
+        $buffer_net setSigType CLOCK
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $read_buffer] $buffer_name]
+        $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $pin connect $buffer_net
+        incr buffered
+    } else {
+        $pin connect $net
+    }
+    incr moved
+    puts [format "read_clocks: %s on %s (%s), goal %.3f, estimate %.3f, capture %d registers %.3f-%.3f" \
+        $inst_name [$net getName] $via $goal $estimate [llength $capture_arrivals] $earliest $latest]
+
+    # Drop a leaf buffer that drove this pin alone
+    if {[llength [$old_net getITerms]] == 1} {
+        set old_driver [lmd_net_driver $old_net]
+        if {$old_driver ne "" && [string match sg13g2_buf_* [[$old_driver getMaster] getName]]} {
+            set tree_nets [lsearch -all -inline -not -index 0 -exact $tree_nets $old_net]
+            odb::dbInst_destroy $old_driver
+            odb::dbNet_destroy $old_net
+        }
+    }
+}
+puts "read_clocks: $moved read clocks moved, $buffered through their own buffer"
+
+# Clock the point port's head registers later than the mean arrival,
+# against which both port budgets count: the input side from pt_ready and
+# the output side to pt_data then share the 2.5 ns that the budgets leave.
+# The registered copy of pt_ready stays on the tree, since it selects the
+# state of the entries behind the head in the next cycle. Each
+# clock net of theirs gets a chain of buffers before their pins until they
+# come within 50 ps of the target.
+set port_skew_target 0.3
+set port_skew_buffer sg13g2_buf_4
+set ::clock_tree_built 1
+lmd_read_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+if {$mean <= 0.0} {
+    error "read_clocks: no mean clock arrival"
+}
+set port_pins {}
+foreach path_end [find_timing_paths -to [get_ports {pt_valid pt_data*}] -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path_end startpoint]
+    if {![$start is_top_level_port]} {
+        dict set port_pins [get_full_name [$start instance]] [get_pins -of_objects [$start instance] -filter "is_clock"]
+    }
+}
+set by_net {}
+dict for {name pin} $port_pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set inserted 0
+dict for {net_name pins} $by_net {
+    for {set round 0} {$round < 5} {incr round} {
+        set arrivals [lmap pin $pins { lmd_clock_arrival $pin }]
+        set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$average >= $mean + $port_skew_target - 0.05} break
+        insert_buffer -buffer_cell $port_skew_buffer -load_pins $pins \
+            -buffer_name port_clock_buf -net_name port_clock
+        incr inserted
+        estimate_parasitics -placement
+    }
+    puts [format "read_clocks: %d point-port registers of %s at %.3f ns, mean %.3f" [llength $pins] $net_name $average $mean]
+}
+puts "read_clocks: $inserted buffers put before the point port's registers"
