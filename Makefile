@@ -155,12 +155,6 @@ project-checks: floorplan-check
 	$(MAKE) revision-equivalence
 	$(MAKE) project-checks-c
 
-# A project check whose miss stands in signoff/pending under its key: the
-# check still runs and prints its failure, and the run goes on only if the
-# key is listed. $(call listed_check,KEY,COMMAND)
-listed_check = $(2) || { grep -q '^$(1) ' signoff/pending \
-    && echo "project check $(1) failed and is listed in signoff/pending"; }
-
 # The project's own checks of revision C: the floorplan of its outline,
 # scan shift, the four-state reset on its RTL and netlist, stack traffic,
 # slew, the hold-buffer share, clock skew and the read-clock window, and
@@ -178,8 +172,8 @@ project-checks-c: layout-c
 	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_c SLEW_REPORT=$(BUILD)/reports/slew_nets_c.txt \
 	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_c.log,scripts/slew_nets.tcl)
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_C)/8_final.def
-	$(call listed_check,clock_skew_c,SKEW_DEF=$(FLOW_C)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c \
-	    openroad -exit -no_splash scripts/clock_skew.tcl)
+	SKEW_DEF=$(FLOW_C)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c \
+	    openroad -exit -no_splash scripts/clock_skew.tcl
 	sh tests/formal/out_fifo_eq.sh $(BUILD)/formal
 
 clean:

@@ -11,9 +11,14 @@ statement of work, the plan, the floorplan scripts and the traffic counts
 (run record 10). Findings G1 to G6 come from a review of release 1.2's
 spare-cell plan and revision B1's ECO plan by a reviewer who had no part in
 them, working from the statement of work, the plan, the scripts and the
-built layouts of the first trials (run records 14 and 16). Every finding
-below was accepted and the plan changed, except G6, whose fix is the
-reason given.
+built layouts of the first trials (run records 14 and 16). Findings C1 to
+C5 come from a review of revision C's plan and limits against release
+1.2's sign-off timing, by reading only, before the limits were locked.
+Findings RC1 to RC4 come from a review of revision C's specification,
+clock plan and RTL patch by a reviewer who had no part in them, working
+from the statement of work, the plan and C's trial layouts 20c and 20d
+(run record 20). Every finding below was accepted and the plan changed,
+except G6, whose fix is the reason given.
 The column Spec marks the findings whose fix is a rule of the specification
 or the interface specification, which the reference model follows.
 
@@ -339,3 +344,94 @@ is the project's own check, which CI runs on the placed layout.
        sign-off. This change's terms come from registered accept pulses.
      - no
      - * sign-off check equiv of revision B1 (run 17)
+   * - C1
+     - The line buffer and the FIFO are the two-port macro, 5.25 to
+       5.57 ns from clock to read data at the slow corner, and at 6.25 ns
+       the read closes only with a clock lead, which the plan left
+       optional.
+     - serious
+     - Every macro captured in the next cycle takes its read clock 0.15 to
+       0.40 ns ahead of its capture registers, derived in the plan's
+       section Revision C, and the clock skew check holds it.
+     - no
+     - * clock skew check of revision C (run 21)
+       * sign-off check slack of ``lmd_c`` (run 21)
+   * - C2
+     - ``head_data[5]`` is loaded under ``pt_ready`` and drives
+       ``pt_data[5]``: at 160 MHz its sides sum to -0.324 ns while
+       ``pt_ready`` reaches 190 registers.
+     - serious
+     - C's patch leaves ``pt_ready`` on the head's 65 registers and its
+       registered copy, and the head registers stand at their pins,
+       clocked 0.3 ns after the mean arrival.
+     - yes
+     - * sign-off checks slack and clocks of ``lmd_c`` (run 21)
+       * ``+test=backpressure`` on C's RTL and netlists (run 21)
+       * output-stage proof (``tests/formal``)
+   * - C3
+     - Registering the row-table read ahead of its select moves every
+       record a cycle later, which the locked testbench fails.
+     - serious
+     - C keeps every latency of B. The row table closes with its read
+       clock's lead and its choice between the macros ahead of the
+       capture register.
+     - yes
+     - * every run of the locked testbench on C's RTL and netlists (run 21)
+   * - C4
+     - A 2,200 x 1,650 um die passes the area goal, and no pin position is
+       checked.
+     - moderate
+     - Locked goals on the die's width and height, and a frozen table in
+       ``signoff/lmd_c.toml`` that keeps B's pins, pin order and outline.
+     - no
+     - * sign-off checks goals and frozen of ``lmd_c`` (run 21)
+   * - C5
+     - A define for C derived from B1's would reach B1's frozen layout,
+       and defines in ``rtl/`` change the files from which A and B are
+       rebuilt.
+     - moderate
+     - The frozen sources are locked at release 1.1's text, and B1's and
+       C's changes are patches in ``eco/`` that make applies to copies.
+     - no
+     - * sign-off check lock in every configuration (run 21)
+       * A's and B's netlists and DEFs equal to release 1.2's (runs 18, 21)
+   * - RC1
+     - In trial 20d the point port failed on both sides of one head
+       register (-0.466 ns in, -0.051 ns out): the budget left out the
+       derate on the clock paths, and synthesis built an OR3 and a tree of
+       inverters ahead of a weak gate at D.
+     - serious
+     - The head's next state is a choice by ``pt_ready`` between two
+       values formed from flops, with reset folded into both, so that
+       ``pt_ready`` drives only multiplexer selects.
+     - yes
+     - * sign-off check slack of ``lmd_c`` (run 21)
+       * output-stage proof (``tests/formal``)
+   * - RC2
+     - The FIFO's reads into the new entry registers failed at leads of
+       0.30 to 0.37 ns, because each read bit drove four registers, three
+       of them through a gate.
+     - serious
+     - The read is captured in one register per bit with no gate, and
+       each entry's choice between a kept word and the read is made after
+       the flops.
+     - yes
+     - * sign-off check slack of ``lmd_c`` (run 21)
+       * output-stage proof (``tests/formal``)
+   * - RC3
+     - A draft of the read-clock check held 0.05 to 0.30 ns against the
+       plan's 0.15 to 0.40 ns, and the clock-tree stage accepted a choice
+       outside the window.
+     - moderate
+     - The check holds the plan's window, and the clock-tree stage stops
+       on a choice outside it.
+     - no
+     - * clock skew check of revision C (run 21)
+   * - RC4
+     - The registered copy of ``pt_ready`` is a port register that the
+       plan did not count, with its own input path from the pin.
+     - moderate
+     - The plan counts it. It stays on the tree near the mean arrival,
+       since its 131 selects start register paths.
+     - no
+     - * sign-off checks slack and clocks of ``lmd_c`` (run 21)

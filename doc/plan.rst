@@ -1385,6 +1385,179 @@ route with every layer open, in the database's own incremental session,
 put branches on Metal4, Metal5 and TopMetal1 and moved 15 untouched nets
 on those layers to make way, so that eleven masks changed (run record 16).
 
+Revision C
+==========
+
+Revision C is the 160 MHz grade of revision B. It has B's function, cycle for
+cycle at every port, and is laid out again from the RTL at a 6.250 ns period
+with B's margins (hold 60 ps, slew 0.8 ns, setup uncertainty 0.2 ns). It keeps
+B's die (2,330.40 x 1,553.58 um) and B's pin positions, so that it takes B's
+place in the chip's floorplan, and it carries the spare population by the
+base's rule. The port budgets stay in nanoseconds (pixel stream 3.0 ns in,
+point port 4.81 ns each way), because the chip's wires and the DMA arbiter
+do not shorten with the block's clock, and the cycle budgets stay in cycles
+(row setup 32, eight rows in 2,000 cycles). B1's flags are not in C.
+
+``make layout-c`` builds C with the same stage scripts as A, which choose by
+the revision (``LMD_REVISION=C``) where C differs: the constraints, the die
+and pins taken from B's routed DEF, the read clocks, the capture and port
+registers' places and the point port's clock. C's RTL is the frozen RTL with
+``eco/c.patch`` applied to a copy (``make sources-c``).
+
+Read clocks
+-----------
+
+The SRAMs' read is the grade's ceiling. The kit's slow Liberty gives 5.15 to
+5.57 ns from ``B_CLK`` to ``B_DOUT`` for the two-port macros and 5.02 to
+5.46 ns from ``A_CLK`` to ``A_DOUT`` for the single-port ones, over its whole
+table. At the clock slew and load of this layout (0.05 to 0.18 ns, 10 to
+20 fF) the two-port read is 5.34 ns, 5.61 ns with the 5% derate, and the
+single-port read 5.18 ns, 5.44 ns derated. The capture register's setup is
+0.33 to 0.44 ns (sg13g2_sdfrbp_1 at the slow corner, by the slew at its D
+pin). A two-port read whose register stands at the pin with no gate between
+(the line buffer, and C's output FIFO) leaves 6.25 - 0.2 - 5.61 - 0.33 =
+0.11 ns for the wire. The row table's read has its choice between the two
+macros (two NAND gates, 0.29 ns) ahead of the register, which leaves
+6.25 - 0.2 - 5.44 - 0.29 - 0.37 = -0.05 ns, and the background word's load
+is one gate. Every macro whose read data are captured in the next cycle
+therefore takes its read clock ahead of its capture registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Bound
+     - Derivation
+     - Value
+   * - Least lead
+     - the row table's -0.05 ns and 0.05 ns for the wire, with 0.05 ns to
+       spare
+     - 0.15 ns
+   * - Most lead
+     - the macros' enables need up to 0.97 ns of setup at the slow corner
+       (``A_MEN``, ``B_REN``), so their paths from flops keep
+       6.25 - 0.2 - 0.97 - 0.4 = 4.68 ns; the capture register's hold at
+       the fast corner keeps 1.84 x 0.95 - 0.4 - 0.06 = 1.29 ns
+     - 0.40 ns
+
+The window holds at the slow corner against the earliest and the latest of
+each macro's capture registers, which are the ends of the timed paths from
+its read-data pins. The clock-tree stage (``flow/read_clocks.tcl``) hangs
+each of the 14 read clock pins (``B_CLK`` of the ten two-port macros,
+``A_CLK`` of the row table and background macros) on a buffer of its own,
+driven from the tree net whose arrival puts the macro a third of the way
+into the window from its early end, and stops if none falls inside it. The
+aim is off the middle because the routed tree runs the capture registers'
+branches about 0.15 ns further ahead than that stage's estimate (run
+record 20). Only nets that reach the clock port through buffers alone are
+taken, so that no macro runs on a gated clock. The write ports stay where
+the tree put them. The clock skew check fails a layout whose read clock is
+outside the window.
+
+The capture registers of the line buffer are fixed at their pins as in A.
+Those of the other macros (the output FIFO's read register, the row table's
+entry register and the background words) are reached through up to two
+gates, and
+the placement stage fixes them at the nearest free sites to the mean of the
+pins that they sample (``flow/capture_place_c.tcl``), outside the rows that
+the macros' tie cells take.
+
+Point port
+----------
+
+At 6.250 ns each side of the point port's output register has
+6.25 - 4.81 - 0.2 = 1.24 ns, and both sides count from the mean clock
+arrival. In the frozen RTL ``pt_ready`` selects the next state of all 196
+registers of the output stage. C's first run (run record 19) gave, at
+global routing:
+
+.. code-block:: text
+
+      64   -0.600  pt_ready -> u_out_fifo.head_data[*]
+      64   -0.569  pt_ready -> u_out_fifo.next_data[*]
+      60   -0.442  pt_ready -> u_out_fifo.held_data[*]
+       4   -0.540  u_out_fifo.u_high.u_macro/B_DOUT[*] -> u_out_fifo.held_data[*]
+
+and the sum of the input and output sides at one head register was
+-0.3 ns, so no placement of its clock closes it. C's RTL change
+(``eco/c.patch``) rewrites the output stage so that ``pt_ready`` reaches the
+head (the 65 registers that drive ``pt_valid`` and ``pt_data``) and one more
+register, its registered copy:
+
+* The head's next state is a choice by ``pt_ready`` between two values
+  formed from flops: the front entry (taken) and the head itself, or the
+  front entry when the head is empty (refused). Reset is folded into both,
+  so ``pt_ready`` drives only the selects of 65 multiplexers.
+* The stage behind the head keeps the frozen stage's queue as a front entry
+  (the word that the head takes next) and a second entry. Each of them, and
+  the macro output's valid bit, registers its next state both for a head
+  that is taken and for one that is refused, and the registered
+  ``pt_ready`` selects between the two after the flops.
+* The macro output is captured in one register per bit in every cycle,
+  with no gate ahead of it (the macro holds its output until the next
+  read). Each entry registers whether it keeps a word or takes the read,
+  and the choice is made after the flops.
+
+Every latency, the read issue, ``free`` and every word on ``pt_data`` (also
+while ``pt_valid`` is low) are the frozen stage's in every cycle. A proof by
+induction of C's module against the frozen one shows it (``tests/formal``),
+and the locked testbench runs unchanged on C's RTL. The stage grows from 196
+to 331 flops.
+
+The placement stage fixes the 65 head registers and their port buffers at
+the nearest free sites to their pins, and the clock-tree stage clocks them
+0.3 ns after the mean arrival through buffers before their clock pins, so
+that the input side gains what the output side, with its register at the
+pin, can give. Sign-off holds the port registers within 0.5 ns of the mean.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Derivation
+     - Left for wire and skew
+   * - SRAM read, no gate
+     - 6.25 - 0.2 - 5.61 - 0.33 + lead
+     - 0.26 to 0.51 ns
+   * - ``pt_valid``, ``pt_data`` from flops
+     - 6.25 - 4.81 - 0.2
+     - 1.24 ns for clock-to-output, the port buffer and the register's
+       offset from the mean
+   * - ``pt_ready`` to the head's load
+     - 6.25 - 4.81 - 0.2 - 0.42 (setup at a slow D pin)
+     - 0.82 ns for the input buffer, a tree of 65 loads and a multiplexer
+       select, plus the register's offset from the mean
+   * - Register to register
+     - 6.25 - 0.2 - 0.45 - 0.3 = 5.30, less 5% = 5.03, less 0.18 (scan
+       mux) and 0.6 (global-route pessimism) = 4.25
+     - synthesis at 6.250 ns with 0.18 ns of margin on every register
+
+Both point-port rows count from the mean arrival at the reference
+register, and the 5% derate also reaches the two clock paths, early on one
+and late on the other. At about 1.6 ns of insertion that takes some
+0.16 ns from the sum of the two sides, 2.48 ns, which leaves about 0.3 ns
+once the head's clock-to-output, the port buffer, the input tree and the
+head's setup are paid.
+
+The repair targets of `Repair targets`_ are kept. The slew limit is B's
+0.8 ns, to which A's flow already repairs, and the 400 um wire bound follows
+from it, not from the period. The setup margins of the repairs are in
+nanoseconds (0.05 ns in placement and the tree, 0.02 ns at global routing,
+0.3 ns after routing) and are 1% to 5% of the shorter period.
+
+Outline and floorplan
+---------------------
+
+The floorplan stage takes the die and every pin's layer, size and place from
+B's routed DEF (``LMD_OUTLINE_DEF``), so the core, the macro places, the
+channels and the power grid follow from B's outline exactly as in A. C's
+synthesized cells and macros fill 52.2% of the core at the floorplan.
+Sign-off's frozen check holds C's pins, pin order and outline to B's.
+
 Results
 =======
 
