@@ -625,6 +625,65 @@ B's pins and obstructions on Metal4 and above. The ECO record
 spares used, the changed points, the nets whose wires changed and the masks
 that changed.
 
+Revision C
+==========
+
+Revision C is the 160 MHz grade of revision B. It has B's function and
+behaves cycle for cycle as B at every port, so your DMA and ISP interfaces
+see no change but the clock. It is laid out again from the RTL, in B's die
+with every pin at B's position on B's layer and with B's pin shapes, so it
+takes B's place in your floorplan and pin routing. Its macros and supply
+straps stand where B has them. Everything else is its own: its cells,
+clock tree, scan chains and views (``views/C/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision B
+     - Revision C
+   * - Clock ``clk``
+     - 7.407 ns (135 MHz)
+     - 6.250 ns (160 MHz)
+   * - Port budgets in ``func``
+     - pixel stream 3.0 ns in, point port 4.81 ns each way
+     - the same, in nanoseconds
+   * - Pins and LEF pin shapes
+     - as revision A
+     - as revision B
+   * - Mean clock arrival at the registers, slow / typical / fast
+     - 1.395 / 0.877 / 0.583 ns
+     - 1.416 / 0.895 / 0.601 ns
+   * - Port register skew, slow corner
+     - 0.236 ns
+     - 0.254 ns
+   * - Worst setup slack, slow corner
+     - +0.585 ns
+     - +0.032 ns
+   * - Worst hold slack over 60 ps, fast corner
+     - +0.047 ns
+     - +0.035 ns
+   * - Worst transition, slow corner
+     - 0.606 ns
+     - 0.727 ns
+   * - Power, bench workload, typical corner
+     - 53.3 mW
+     - 65.3 mW
+   * - Static IR drop inside the block
+     - 0.08%
+     - 0.09%
+   * - Sign-off
+     - SIGNOFF PASS
+     - see the README, section Release 1.3
+
+The block's share of the static drop is 0.09% of the 3% per rail, so your
+grid may take the rest, as for B. The power rises with the clock and with
+the larger output stage. Time C with its own views. Its point-port
+registers are clocked later than the mean arrival by about 0.3 ns, inside
+sign-off's 0.5 ns, so that ``pt_ready`` and ``pt_data`` share the port's
+1.44 ns, and the Liberty arcs at those pins include it.
+
 Changes from release 1.1
 ========================
 
