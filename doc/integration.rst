@@ -10,12 +10,16 @@ its wires and supply straps stop at TopMetal1, so TopMetal2 over the whole
 block is yours. The formats and the behaviour at the ports are defined in the
 specification and the interface specification.
 
-Both revisions have the same outline, pins, macros, clock tree and scan
-chains, and both are signed off. Revision B is revision A after a timing
-ECO (see `Revision B`_). Release 1.1 laid revision A out again on a new
-floorplan, which moved the pins of the west and south edges; see `Changes
-from release 1.0`_. Every figure in this document is from the sign-off runs
-and project checks of release 1.1 (README, section Release 1.1).
+Revisions A, B and B1 have the same outline, pins, macros, clock tree and
+scan chains. Revision B is revision A after a timing ECO (see `Revision
+B`_), and B1 is B after a metal-only ECO (see `Revision B1`_). Revision C,
+the 160 MHz grade, has B's outline and pins and its own cells, clock tree
+and views (see `Revision C`_). Release 1.1 laid revision A out again on a
+new floorplan, which moved the pins of the west and south edges; see
+`Changes from release 1.0`_. Every figure of revision C is from the
+sign-off runs and project checks of release 1.3 (README, section Release
+1.3); A's, B's and B1's layouts are release 1.2's, and their figures are
+from those runs.
 
 Ports
 =====
@@ -675,7 +679,8 @@ clock tree, scan chains and views (``views/C/``).
      - 0.09%
    * - Sign-off
      - SIGNOFF PASS
-     - see the README, section Release 1.3
+     - SIGNOFF PASS; the release bar on mutants is not met (README, section
+       Open items)
 
 The block's share of the static drop is 0.09% of the 3% per rail, so your
 grid may take the rest, as for B. The power rises with the clock and with

@@ -1620,6 +1620,19 @@ in the table of runs, and testbench runs are named by their plusarg.
      - 3% per rail
      - 0.082% (``VSS``)
      - sign-off check ir in run 17
+   * - Revision C's clock, slow corner
+     - 6.250 ns with read clocks 0.15 to 0.40 ns ahead
+     - setup +0.032 ns, hold +0.035 ns over 60 ps; leads 0.163 to 0.382 ns
+     - sign-off check slack and clock skew check in run 21
+   * - Revision C's point port
+     - 2.48 ns for both sides, about 0.3 ns left
+     - met in both directions; head registers 0.254 ns from the mean at
+       most (port register skew)
+     - sign-off checks slack and clocks in run 21
+   * - Revision C's outline
+     - B's die and pins at 52.5%
+     - 52.5% at the floorplan, 56.1% final, frozen check passed
+     - floorplan check, sign-off checks goals and frozen in run 21
 
 Checking against the model
 ==========================

@@ -279,4 +279,86 @@ adjusted capacity. Area is the standard-cell area without fill.
      - 0 (39 edges over adjusted capacity)
      - 0
      - 673,050, 673,598, 673,598
-
+   * - 18
+     - Frozen sources under the lock, B1's change as a patch; A, B and B1 rebuilt
+     - GDS
+     - as 17
+     - 0.00
+     - as 17
+     - as 17
+     - 0
+     - 673,050, 673,598, 673,598
+   * - 19
+     - Revision C: frozen RTL at 6.250 ns in B's outline, A's read clocks
+     - global route
+     - -0.600
+     - -64.71
+     - +0.01
+     - not read
+     - n/a
+     - 631,564 (placement)
+   * - 20a
+     - C: both next states registered behind the head, read clocks on tree nets
+     - global route
+     - -1.38
+     - -49.86
+     - -0.02
+     - not read
+     - n/a
+     - 645,515 (placement)
+   * - 20b
+     - C: front and second entries, capture and head registers fixed at their pins, head clocked late
+     - GDS
+     - -0.40
+     - -23.78
+     - +0.05
+     - not read
+     - not read
+     - not read
+   * - 20c
+     - C: registered pt_ready left on the tree, read clocks a third into the window (sign-off: -0.149, +0.066)
+     - GDS
+     - -0.288
+     - -15.18
+     - +0.06
+     - not read
+     - not read
+     - not read
+   * - 20d
+     - C: reset folded into the head's load enable (dropped)
+     - GDS
+     - -0.466
+     - -19.23
+     - +0.06
+     - not read
+     - not read
+     - not read
+   * - 20e
+     - C: read captured with no gate, head chosen by pt_ready (sign-off: +0.005, +0.056)
+     - GDS
+     - -0.091
+     - -0.94
+     - +0.04
+     - not read
+     - not read
+     - not read
+   * - 20f
+     - C: read clocks through own buffers (sign-off: +0.032, +0.035)
+     - GDS
+     - -0.08
+     - -2.11
+     - +0.03
+     - not read
+     - 0
+     - 688,044
+   * - 21
+     - Release 1.3: ``make signoff`` from a clean checkout of a46ce07, all
+       four revisions, then ``signoff run --release`` on each (sign-off; A,
+       B, B1, C)
+     - GDS
+     - +0.583, +0.585, +0.585, +0.032
+     - 0.00
+     - +0.068, +0.047, +0.042, +0.035
+     - not read
+     - 0
+     - 673,050, 673,598, 673,598, 688,044

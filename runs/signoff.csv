@@ -42,3 +42,17 @@ lmd_b1,setup_slack_ns,0.584971
 lmd_b1,synth_cells,27573
 lmd_b1,timed_endpoints,26122
 lmd_b1,wire_length_um,2.54297e+06
+lmd_c,bench_row_cycles,129
+lmd_c,cell_area_um2,688044
+lmd_c,core_area_um2,3.45394e+06
+lmd_c,die_area_um2,3.62046e+06
+lmd_c,excepted_endpoints,10
+lmd_c,exceptions,7
+lmd_c,hold_slack_ns,0.035446
+lmd_c,max_delays_ns,6
+lmd_c,period_ns,6.25
+lmd_c,power_mw,65.348
+lmd_c,setup_slack_ns,0.032145
+lmd_c,synth_cells,27953
+lmd_c,timed_endpoints,26644
+lmd_c,wire_length_um,2.6479e+06
