@@ -173,7 +173,7 @@ project-checks-c: layout-c
 	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_c.log,scripts/slew_nets.tcl)
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_C)/8_final.def
 	SKEW_DEF=$(FLOW_C)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c \
-	    openroad -exit -no_splash scripts/clock_skew.tcl
+	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_c.log,scripts/clock_skew.tcl)
 	sh tests/formal/out_fifo_eq.sh $(BUILD)/formal
 
 clean:
@@ -275,11 +275,11 @@ REPORT_DIR := $(BUILD)/reports
 clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb $(FLOW_B1)/8_final.odb scripts/clock_skew.tcl
 	@mkdir -p $(REPORT_DIR)
 	SKEW_DEF=$(FLOW_OUT)/8_final.def SKEW_REVISION=A SKEW_OUT=$(REPORT_DIR)/clock_skew_a \
-	    openroad -exit -no_splash scripts/clock_skew.tcl
+	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_a.log,scripts/clock_skew.tcl)
 	SKEW_DEF=$(FLOW_B)/8_final.def SKEW_REVISION=B SKEW_OUT=$(REPORT_DIR)/clock_skew_b \
-	    openroad -exit -no_splash scripts/clock_skew.tcl
+	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_b.log,scripts/clock_skew.tcl)
 	SKEW_DEF=$(FLOW_B1)/8_final.def SKEW_REVISION=B1 SKEW_OUT=$(REPORT_DIR)/clock_skew_b1 \
-	    openroad -exit -no_splash scripts/clock_skew.tcl
+	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_b1.log,scripts/clock_skew.tcl)
 
 # Hand-off views of each revision in its own folder: the GDS, the LEF
 # abstract, Liberty and SPEF at each corner (one session a corner), the
