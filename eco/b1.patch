@@ -209,7 +209,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
  endmodule
 --- a/tb/lmd_tb.sv
 +++ b/tb/lmd_tb.sv
-@@ -269,7 +269,7 @@
+@@ -274,7 +274,7 @@
  
      // Configure after reset. The first frame is disabled, and single-beat lines bring its blanking soon.
      task automatic bootstrap(camera_t camera, threshold_t threshold, bit [31:0] entries[ROWS],
@@ -218,7 +218,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          while (release_pending || cycle < accept_from)
              @(posedge clk);
          if (!sof_sent)
-@@ -279,7 +279,8 @@
+@@ -284,7 +284,8 @@
          push_idle(8);
          push_words(camera_packet(camera));
          push_idle(3);
@@ -228,7 +228,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          push_idle(5);
          push_words(table_packet(entries, 0, 256));
          push_idle(2);
-@@ -294,13 +295,32 @@
+@@ -299,13 +300,32 @@
  
      // Close the open frame with a pix_sof and wait for every trailer
      task automatic close_frames();
@@ -261,7 +261,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
      task automatic finish_run();
          if (!frames_closed)
              close_frames();
-@@ -509,14 +529,24 @@
+@@ -514,14 +534,24 @@
          push_words(camera_packet(camera_c));
          push_paced_frame(road_scene(camera_c, 23), 3, camera_c, table_c, 24);
  
@@ -289,7 +289,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
      endtask
  
      // Back-pressure with ready toggling, random, held low for 10,000 cycles and across frame ends
-@@ -552,6 +582,9 @@
+@@ -557,6 +587,9 @@
          ready_low_left = 10000;
          ready_mode = READY_LOW;
  
@@ -299,7 +299,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          wait_rows_done();
          progress("frames 4 to 6, pt_ready low from line 8 of frame 4 across three frame ends");
          push_paced_frame(road, 4, camera, entries, 24);
-@@ -559,10 +592,15 @@
+@@ -564,10 +597,15 @@
          ready_low_left = 0;
          ready_mode = READY_LOW;
          wait_rows_done();
@@ -315,7 +315,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          push_paced_frame(road, 7, camera, entries, 24);
          wait_frame_line(7, 4);
          progress("pt_ready released in frame 7");
-@@ -577,6 +615,7 @@
+@@ -582,6 +620,7 @@
          close_frames();
          expect_true(board.dropped_total > 0, "records dropped for lack of room");
          expect_true(board.merged_trailers > 0, "a trailer merged into a waiting one");
@@ -323,7 +323,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
      endtask
  
      // Release from reset with an access at E1 (ignored) or E3 (first taken)
-@@ -651,16 +690,19 @@
+@@ -656,16 +695,19 @@
          progress("reset in mid-frame, pix_sof at the first edge after release");
          reset_with_access(0.3, 0);
  
@@ -345,7 +345,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
  
          fractions[0] = 0.1;
          fractions[1] = 0.5;
-@@ -694,8 +736,26 @@
+@@ -699,8 +741,26 @@
          wait_rows_done();
          test_mode = 1'b0;
          push_paced_frame(road, 2, camera, entries, 24);
@@ -372,7 +372,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          expect_true(reset_transfers > 0, "a word transferred after rst_n fell");
          expect_true(withdrawn > 0, "an offered word withdrawn by reset");
      endtask
-@@ -776,9 +836,15 @@
+@@ -781,9 +841,15 @@
          push_idle(20);
          push_words(camera_packet(camera));
  
@@ -389,7 +389,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          words = table_packet(table_b, 0, ROWS);
          for (int i = 0; i < 301; i++)
              push_beat(1'b0, 1'b0, words[i]);
-@@ -823,9 +889,10 @@
+@@ -828,9 +894,10 @@
              push_line(road, 9, line, line == 0, LINE_WORDS, LINE_WORDS - 1, gap[line]);
          push_line(road, 9, 12, 0, 100, -1, 3000);
  
@@ -401,7 +401,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          push_words(camera_packet(camera));
          words = table_packet(table_b, 0, ROWS);
          for (int i = 0; i < 200; i++)
-@@ -833,9 +900,11 @@
+@@ -838,9 +905,11 @@
          wait_stream();
          reset_with_access(0.4, 0);
  
@@ -414,7 +414,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          push_beat(1'b1, 1'b1, 32'd0);
          for (int line = 1; line < 1080; line++)
              push_beat(1'b0, 1'b1, 32'(line));
-@@ -873,6 +942,12 @@
+@@ -878,6 +947,12 @@
          close_frames();
          expect_true(board.frames_enabled == enabled_before + 1 && board.records > records_before,
                      "records from the frame after the wrap");
@@ -429,7 +429,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
      // Rows at the limits of the schedule and the arithmetic
 --- a/tb/lmd_tb_pkg.sv
 +++ b/tb/lmd_tb_pkg.sv
-@@ -274,6 +274,7 @@
+@@ -352,6 +352,7 @@
          int       records;
          int       trailers;
          int       merged_trailers;
@@ -437,7 +437,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
          int       dropped_total;
          int       frames_closed;
          int       frames_enabled;
-@@ -295,6 +296,7 @@
+@@ -377,6 +378,7 @@
              records = 0;
              trailers = 0;
              merged_trailers = 0;
@@ -445,7 +445,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
              dropped_total = 0;
              frames_closed = 0;
              frames_enabled = 0;
-@@ -363,6 +365,8 @@
+@@ -445,6 +447,8 @@
              int errors_sum, rejected_sum;
              int records_min, records_max;
              bit bg_default, disabled;
@@ -454,7 +454,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
              int dropped;
              int queue_limit;
              int seen;
-@@ -378,6 +382,15 @@
+@@ -463,6 +467,15 @@
              if (merged > 0)
                  merged_trailers++;
  
@@ -470,7 +470,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
              skipped = 0;
              overruns = 0;
              errors_sum = 0;
-@@ -387,6 +400,7 @@
+@@ -472,6 +485,7 @@
              queue_limit = 0;
              bg_default = 0;
              disabled = 0;
@@ -478,7 +478,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
              foreach (group[j]) begin
                  skipped += group[j].skipped;
                  overruns += group[j].overruns;
-@@ -397,6 +411,7 @@
+@@ -482,6 +496,7 @@
                  queue_limit += group[j].queue_drops();
                  bg_default |= group[j].bg_default;
                  disabled |= !group[j].enabled;
@@ -486,7 +486,7 @@ Revision B1: trailer flags of the packet types accepted in each frame
                  frames_closed++;
                  if (group[j].enabled)
                      frames_enabled++;
-@@ -408,7 +423,7 @@
+@@ -493,7 +508,7 @@
              dropped_total += dropped;
              expected = '{frame: group[0].number, merged: merged, skipped: skipped, dropped: dropped,
                           stream_errors: errors_sum, rejected: rejected_sum, overruns: overruns,

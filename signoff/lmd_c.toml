@@ -72,12 +72,6 @@ module = "lmd_row_setup"
 text = ["end else if (age == AGE_DECIDE) begin", "end else if ((state == ST_HOLD) && (age == AGE_LAST_HOLD)) begin"]
 reason = "setup starts when fetch_left is 28 or less, and fetch_left only counts down or is cleared, so the fetch engine is always ready at the decision 26 cycles later and the hold state is never entered"
 
-# Saturation of the trailer counts, in one frame and across trailers merged
-# behind a full FIFO
-[[extra_bench]]
-top = "lmd_trailer_tb"
-files = ["build/src_c/model/lmd_model_pkg.sv", "build/src_c/tb/lmd_tb_pkg.sv", "tests/trailer/lmd_trailer_tb.sv"]
-
 [power]
 workload = "test=workload"
 

@@ -11,6 +11,7 @@ module lmd_tb;
     localparam int READY_TOGGLE = 1;
     localparam int READY_RANDOM = 2;
     localparam int READY_LOW    = 3;
+    localparam int READY_PULSE  = 4;
 
     // Clock
     real period_ns;
@@ -183,6 +184,10 @@ module lmd_tb;
             READY_HIGH:   pt_ready <= 1'b1;
             READY_TOGGLE: pt_ready <= ~pt_ready;
             READY_RANDOM: pt_ready <= (random.below(100) < ready_percent);
+            READY_PULSE: begin
+                pt_ready <= 1'b1;
+                ready_mode = READY_LOW;
+            end
             default: begin
                 pt_ready <= 1'b0;
                 if (ready_low_left > 0) begin
@@ -1482,6 +1487,352 @@ module lmd_tb;
         expect_true(emptied > 0, "a row that starts empty after a row that left an entry");
     endtask
 
+    // Complete the frame that the closing pix_sof opened with one-beat lines, and let its rows finish
+    task automatic end_open_frame();
+        wait_stream();
+        if (model.in_lines)
+            for (int line = model.line; line < model.current.camera.frame_lines; line++)
+                push_beat(1'b0, 1'b1, 32'(line));
+        wait_rows_done();
+    endtask
+
+    // Frame of one-beat lines, then full lines of the picture
+    function void push_short_frame(picture source, int short_lines, int full_lines);
+        for (int line = 0; line < short_lines; line++)
+            push_beat(line == 0, 1'b1, 32'(line));
+        for (int line = short_lines; line < short_lines + full_lines; line++)
+            push_line(source, short_lines, line, line == 0, LINE_WORDS, LINE_WORDS - 1, 24);
+    endfunction
+
+    // Single beats whose header lacks the packet code, each rejected once
+    function void push_rejected(int count);
+        for (int i = 0; i < count; i++)
+            push_beat(1'b0, 1'b1, 32'(i));
+    endfunction
+
+    // Row-table packet cut at its first payload beat, which leaves the table incomplete
+    function void push_cut_table();
+        bit [31:0] entries[ROWS];
+        word_queue_t words;
+        words = table_packet(entries, 0, 1);
+        push_beat(1'b0, 1'b0, words[0]);
+        push_beat(1'b0, 1'b1, words[1]);
+    endfunction
+
+    // Frames of one pix_sof beat each, ended by the next pix_sof before any row is decided
+    function void push_sof_frames(int count);
+        for (int i = 0; i < count; i++) begin
+            push_beat(1'b1, 1'b0, 32'(i));
+            push_idle(11);
+        end
+    endfunction
+
+    function automatic bit [31:0] processed_entry(camera_t camera, int line);
+        return table_entry(depth_for_row(camera, real'(line) + 0.5), 4);
+    endfunction
+
+    // Late rows on source rows 0 and 1, then processed rows on the given line, then rows of depth 0
+    function automatic void count_table(camera_t camera, int late_rows, int processed_rows, int line,
+                                        ref bit [31:0] entries[ROWS]);
+        for (int i = 0; i < ROWS; i++)
+            entries[i] = table_entry(0, 4);
+        for (int i = 0; i < late_rows; i++)
+            entries[i] = processed_entry(camera, 0);
+        for (int i = late_rows; i < late_rows + processed_rows; i++)
+            entries[i] = processed_entry(camera, line);
+    endfunction
+
+    // Bright stripes four output columns wide on lines 0 and 1, one record each in every
+    // row of processed_entry on those lines, whatever its background level
+    function automatic span_picture stripe_picture(camera_t camera, int count);
+        span_picture picture_value;
+        int first;
+        int from_column;
+        int to_column;
+        picture_value = new(131);
+        for (int k = 0; k < count; k++) begin
+            first = 20 + k * (480 / count);
+            source_columns(camera, processed_entry(camera, 0), first, first + 3, from_column, to_column);
+            picture_value.span(0, from_column, to_column, 240);
+            picture_value.span(1, from_column, to_column, 240);
+        end
+        return picture_value;
+    endfunction
+
+    // Frame with as many late rows as one-beat lines, then processed rows on two full lines of
+    // the picture, then rejected packets. Its camera and table go in the blanking ahead of it.
+    task automatic saturation_frame(int short_lines, int processed, picture source, int rejected, bit write_waiting);
+        camera_t   camera;
+        bit [31:0] entries[ROWS];
+        camera = short_camera(short_lines + ((processed > 0) ? 2 : 0));
+        count_table(camera, short_lines, processed, short_lines, entries);
+        push_words(camera_packet(camera));
+        send_table(entries);
+        push_short_frame(source, short_lines, (processed > 0) ? 2 : 0);
+        if (write_waiting) begin
+            wait_stream();
+            pulse_ready();
+        end
+        wait_rows_done();
+        push_rejected(rejected);
+    endtask
+
+    // Let one word cross the port, which frees one FIFO entry for the waiting trailer
+    task automatic pulse_ready();
+        longint transfers_before;
+        wait_cycles(8);
+        transfers_before = transfers;
+        ready_mode = READY_PULSE;
+        while (ready_mode == READY_PULSE)
+            @(posedge clk);
+
+        // Leave the waiting trailer 64 cycles to take the freed entry, since the
+        // specification gives no bound on when it is written
+        wait_cycles(64);
+        expect_true(transfers == transfers_before + 1, "one word crosses the port while pt_ready pulses");
+    endtask
+
+    // Check one count of the delivered trailer that starts with the given frame. The model's
+    // sum over its frames tells whether the run reached the case.
+    function void expect_count(int number, int frames, count_t count, int value, int sum_low, int sum_high,
+                               bit first_at_limit = 1'b0);
+        port_trailer trailer;
+        int sum;
+        trailer = board.trailer_from(number);
+        if (trailer == null) begin
+            fail($sformatf("no trailer starts with frame %0d", number));
+            return;
+        end
+        sum = trailer.sum(count);
+        expect_true(trailer.frames.size() == frames,
+                    $sformatf("trailer of frame %0d covers %0d frames, %0d planned", number, trailer.frames.size(), frames));
+        expect_true(sum >= sum_low && sum <= sum_high,
+                    $sformatf("trailer of frame %0d: %s sums to %0d, %0d to %0d planned", number, count_name(count),
+                              sum, sum_low, sum_high));
+        if (frames > 1 && first_at_limit)
+            expect_true(trailer.frame_count(0, count) >= count_limit(count),
+                        $sformatf("trailer of frame %0d: its first frame reaches %s %0d on its own",
+                                  number, count_name(count), count_limit(count)));
+        else if (frames > 1 && count != COUNT_MERGED)
+            expect_true(trailer.largest(count) < count_limit(count),
+                        $sformatf("trailer of frame %0d: every merged frame keeps %s below %0d on its own",
+                                  number, count_name(count), count_limit(count)));
+        if (count_value(trailer.word, count) != value)
+            fail($sformatf("trailer of frame %0d over %0d frames: %s is %0d from a sum of %0d, expected %0d",
+                           number, trailer.frames.size(), count_name(count), count_value(trailer.word, count), sum, value));
+        else
+            progress($sformatf("trailer of frame %0d over %0d frames: %s %0d from a sum of %0d",
+                               number, trailer.frames.size(), count_name(count), value, sum));
+    endfunction
+
+    // Stream errors and rejected packets past 63, at 63 and at 62 in one disabled frame each
+    task automatic saturate_frame_counts();
+        int counts[3];
+        int first;
+
+        counts = '{70, 63, 62};
+        end_open_frame();
+
+        // Disable the frames, which then run no rows
+        progress("row-table packet cut after its first payload beat, so that the next frames are disabled");
+        push_cut_table();
+        push_words(camera_packet(short_camera(counts[0])));
+
+        // Send each count in short lines and in rejected packets
+        first = model.frame_number + 1;
+        for (int k = 0; k < 3; k++) begin
+            progress($sformatf("frame %0d: %0d short lines and %0d rejected packets", first + k, counts[k], counts[k]));
+            push_short_frame(null, counts[k], 0);
+            push_rejected(counts[k]);
+            if (k < 2)
+                push_words(camera_packet(short_camera(counts[k + 1])));
+            wait_stream();
+        end
+        close_frames();
+
+        expect_count(first, 1, COUNT_ERRORS, 63, 70, 70);
+        expect_count(first, 1, COUNT_REJECTED, 63, 70, 70);
+        expect_count(first + 1, 1, COUNT_ERRORS, 63, 63, 63);
+        expect_count(first + 1, 1, COUNT_REJECTED, 63, 63, 63);
+        expect_count(first + 2, 1, COUNT_ERRORS, 62, 62, 62);
+        expect_count(first + 2, 1, COUNT_REJECTED, 62, 62, 62);
+    endtask
+
+    // Late rows past 63, at 63 and at 62 in one frame each, every row of the frame skipped
+    task automatic saturate_overruns();
+        camera_t   camera;
+        bit [31:0] entries[ROWS];
+        int counts[3];
+        int first;
+
+        counts = '{70, 63, 62};
+        end_open_frame();
+        camera = short_camera(8);
+        push_words(camera_packet(camera));
+        first = model.frame_number + 1;
+        for (int k = 0; k < 3; k++) begin
+            progress($sformatf("frame %0d: %0d late rows on eight one-beat lines, the other rows of depth 0",
+                               first + k, counts[k]));
+            count_table(camera, counts[k], 0, 0, entries);
+            send_table(entries);
+            push_short_frame(null, 8, 0);
+            wait_rows_done();
+        end
+        close_frames();
+
+        expect_count(first, 1, COUNT_OVERRUNS, 63, 70, 70);
+        expect_count(first + 1, 1, COUNT_OVERRUNS, 63, 63, 63);
+        expect_count(first + 2, 1, COUNT_OVERRUNS, 62, 62, 62);
+        for (int k = 0; k < 3; k++)
+            expect_count(first + k, 1, COUNT_SKIPPED, 512, 512, 512);
+    endtask
+
+    // Counts summed past their limits, to them and just below them in trailers that merge
+    // behind a full FIFO. After the FIFO fills, pt_ready pulses once for each new group, so
+    // that the group before it is written and the FIFO is full again.
+    task automatic saturate_merges();
+        span_picture dark;
+        int fill;
+        int group_over;
+        int group_exact;
+        int group_below;
+        int dropped_over;
+        int dropped_exact;
+        int dropped_below;
+        int merged_over;
+        int merged_exact;
+        int merged_below;
+        int own_over;
+        int own_dropped;
+        int single_exact;
+        count_t summed[3];
+
+        dark = new(141);
+        end_open_frame();
+
+        // Fill the FIFO, dropping more than 4095 records in one frame
+        ready_mode = READY_LOW;
+        ready_low_left = 0;
+        fill = model.frame_number + 1;
+        progress($sformatf("pt_ready low, frame %0d fills the FIFO with 200 rows of 23 records", fill));
+        saturation_frame(0, 200, stripe_picture(short_camera(2), 23), 0, 0);
+
+        // Merge short lines, late rows and rejected packets past 63, to 63 and to 62, with
+        // skipped rows past 1023, to 1023 and to 1022
+        group_over = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 40 and 30 short lines, late rows and rejected packets, and 512 skipped rows each",
+                           group_over, group_over + 1));
+        saturation_frame(40, 0, dark, 40, 0);
+        saturation_frame(30, 0, dark, 30, 0);
+
+        group_exact = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 40 and 23 of each, and 512 and 511 skipped rows",
+                           group_exact, group_exact + 1));
+        saturation_frame(40, 0, dark, 40, 1);
+        saturation_frame(23, 1, dark, 23, 0);
+
+        group_below = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 40 and 22 of each, and 512 and 510 skipped rows",
+                           group_below, group_below + 1));
+        saturation_frame(40, 0, dark, 40, 1);
+        saturation_frame(22, 2, dark, 22, 0);
+
+        // Merge dropped records past 4095, to 4095 and to 4094
+        dropped_over = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 2 x 91 rows of 23 records, all dropped", dropped_over, dropped_over + 1));
+        saturation_frame(0, 91, stripe_picture(short_camera(2), 23), 0, 1);
+        saturation_frame(0, 91, stripe_picture(short_camera(2), 23), 0, 0);
+
+        dropped_exact = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 91 rows of 23 and 22 records", dropped_exact, dropped_exact + 1));
+        saturation_frame(0, 91, stripe_picture(short_camera(2), 23), 0, 1);
+        saturation_frame(0, 91, stripe_picture(short_camera(2), 22), 0, 0);
+
+        dropped_below = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 2 x 89 rows of 23 records", dropped_below, dropped_below + 1));
+        saturation_frame(0, 89, stripe_picture(short_camera(2), 23), 0, 1);
+        saturation_frame(0, 89, stripe_picture(short_camera(2), 23), 0, 0);
+
+        // Merge a frame already at each limit on its own with a small one
+        own_over = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 70 and 5 short lines, late rows and rejected packets, and 512 skipped rows each",
+                           own_over, own_over + 1));
+        saturation_frame(70, 0, dark, 70, 1);
+        saturation_frame(5, 0, dark, 5, 0);
+
+        own_dropped = model.frame_number + 1;
+        progress($sformatf("frames %0d and %0d merge 200 and 10 rows of 23 records, all dropped", own_dropped, own_dropped + 1));
+        saturation_frame(0, 200, stripe_picture(short_camera(2), 23), 0, 1);
+        saturation_frame(0, 10, stripe_picture(short_camera(2), 23), 0, 0);
+
+        // Drop exactly 4095 and 4094 records in one frame each, behind a full FIFO
+        single_exact = model.frame_number + 1;
+        progress($sformatf("frame %0d drops 195 rows of 21 records and frame %0d 178 rows of 23, each alone",
+                           single_exact, single_exact + 1));
+        saturation_frame(0, 195, stripe_picture(short_camera(2), 21), 0, 1);
+        saturation_frame(0, 178, stripe_picture(short_camera(2), 23), 0, 1);
+
+        // Groups of 65, 64 and 63 frames of one beat, disabled so that the model keeps no rows for them
+        push_cut_table();
+        merged_over = model.frame_number + 1;
+        merged_exact = merged_over + 65;
+        merged_below = merged_exact + 64;
+        board.saturated_merges[merged_over] = 65;
+        push_sof_frames(1);
+        wait_stream();
+        pulse_ready();
+        progress($sformatf("frames %0d to %0d merge behind the first", merged_over, merged_exact - 1));
+        push_sof_frames(65);
+        wait_stream();
+        pulse_ready();
+        progress($sformatf("frames %0d to %0d merge behind the first", merged_exact, merged_below - 1));
+        push_sof_frames(64);
+        wait_stream();
+        pulse_ready();
+        progress($sformatf("frames %0d to %0d merge behind the first", merged_below, merged_below + 62));
+        push_sof_frames(63);
+        wait_stream();
+        pulse_ready();
+
+        // Drain the FIFO and check every merged trailer
+        progress("pt_ready high, the FIFO drains");
+        ready_mode = READY_HIGH;
+        close_frames();
+
+        expect_count(fill, 1, COUNT_DROPPED, 4095, 4096, 1 << 20);
+        summed = '{COUNT_ERRORS, COUNT_REJECTED, COUNT_OVERRUNS};
+        foreach (summed[k]) begin
+            expect_count(group_over, 2, summed[k], 63, 70, 70);
+            expect_count(group_exact, 2, summed[k], 63, 63, 63);
+            expect_count(group_below, 2, summed[k], 62, 62, 62);
+        end
+        expect_count(group_over, 2, COUNT_SKIPPED, 1023, 1024, 1024);
+        expect_count(group_exact, 2, COUNT_SKIPPED, 1023, 1023, 1023);
+        expect_count(group_below, 2, COUNT_SKIPPED, 1022, 1022, 1022);
+        expect_count(dropped_over, 2, COUNT_DROPPED, 4095, 4186, 4186);
+        expect_count(dropped_exact, 2, COUNT_DROPPED, 4095, 4095, 4095);
+        expect_count(dropped_below, 2, COUNT_DROPPED, 4094, 4094, 4094);
+        foreach (summed[k])
+            expect_count(own_over, 2, summed[k], 63, 75, 75, 1'b1);
+        expect_count(own_over, 2, COUNT_SKIPPED, 1023, 1024, 1024);
+        expect_count(own_dropped, 2, COUNT_DROPPED, 4095, 4096, 1 << 20, 1'b1);
+        expect_count(single_exact, 1, COUNT_DROPPED, 4095, 4095, 4095);
+        expect_count(single_exact + 1, 1, COUNT_DROPPED, 4094, 4094, 4094);
+        expect_count(merged_over, 65, COUNT_MERGED, 63, 64, 64);
+        expect_count(merged_exact, 64, COUNT_MERGED, 63, 63, 63);
+        expect_count(merged_below, 63, COUNT_MERGED, 62, 62, 62);
+    endtask
+
+    // Trailer counts at their limits, after the run's own stimulus and checks
+    task automatic run_trailer_saturation();
+        case (test_name)
+            "stream_errors": saturate_frame_counts();
+            "limits":        saturate_overruns();
+            "backpressure":  saturate_merges();
+            default: ;
+        endcase
+    endtask
+
     initial begin
         // Every bench variable starts defined, since gate-level runs start from random state
         rst_n = 1'b0;
@@ -1544,6 +1895,7 @@ module lmd_tb;
                 $finish;
             end
         endcase
+        run_trailer_saturation();
         finish_run();
     end
 

@@ -261,6 +261,84 @@ package lmd_tb_pkg;
         end
     endfunction
 
+    // Trailer counts, for the runs that check them one at a time
+    typedef enum {COUNT_MERGED, COUNT_SKIPPED, COUNT_DROPPED, COUNT_ERRORS, COUNT_REJECTED, COUNT_OVERRUNS} count_t;
+
+    function automatic int count_value(bit [63:0] trailer, count_t count);
+        case (count)
+            COUNT_MERGED:   return int'(trailer[53:48]);
+            COUNT_SKIPPED:  return int'(trailer[47:38]);
+            COUNT_DROPPED:  return int'(trailer[37:26]);
+            COUNT_ERRORS:   return int'(trailer[25:20]);
+            COUNT_REJECTED: return int'(trailer[19:14]);
+            default:        return int'(trailer[13:8]);
+        endcase
+    endfunction
+
+    function automatic int count_limit(count_t count);
+        case (count)
+            COUNT_SKIPPED: return 1023;
+            COUNT_DROPPED: return 4095;
+            default:       return 63;
+        endcase
+    endfunction
+
+    function automatic string count_name(count_t count);
+        case (count)
+            COUNT_MERGED:   return "merged";
+            COUNT_SKIPPED:  return "skipped";
+            COUNT_DROPPED:  return "dropped";
+            COUNT_ERRORS:   return "stream_errors";
+            COUNT_REJECTED: return "rejected";
+            default:        return "overruns";
+        endcase
+    endfunction
+
+    // A trailer as the port delivered it, with the model's frames that it covers
+    class port_trailer;
+        longint      cycle;
+        bit [63:0]   word;
+        frame_expect frames[$];
+        int          seen;
+
+        function new(longint cycle_value, bit [63:0] word_value, frame_expect group[$], int seen_value);
+            cycle = cycle_value;
+            word = word_value;
+            frames = group;
+            seen = seen_value;
+        endfunction
+
+        // Count of one frame before any saturation. Every record of a merged frame is
+        // dropped, and the records delivered belong to the first frame.
+        function int frame_count(int j, count_t count);
+            case (count)
+                COUNT_MERGED:   return (j == 0) ? 0 : 1;
+                COUNT_SKIPPED:  return frames[j].skipped;
+                COUNT_DROPPED:  return frames[j].min_records() - ((j == 0) ? seen : 0);
+                COUNT_ERRORS:   return frames[j].stream_errors;
+                COUNT_REJECTED: return frames[j].rejected;
+                default:        return frames[j].overruns;
+            endcase
+        endfunction
+
+        function int sum(count_t count);
+            int total;
+            total = 0;
+            foreach (frames[j])
+                total += frame_count(j, count);
+            return total;
+        endfunction
+
+        function int largest(count_t count);
+            int value;
+            value = 0;
+            foreach (frames[j])
+                if (frame_count(j, count) > value)
+                    value = frame_count(j, count);
+            return value;
+        endfunction
+    endclass
+
     // Scoreboard that compares every transfer of the point port with the model
     class lmd_scoreboard;
         lmd_model model;
@@ -286,6 +364,10 @@ package lmd_tb_pkg;
         bit       verbose;
         int       row_records[int];
         frame_expect closed[$];
+        port_trailer delivered_trailers[$];
+
+        // Frames that a trailer with its merged count saturated covers, by the number of its first frame
+        int       saturated_merges[int];
 
         function new(lmd_model model_value, string name);
             model = model_value;
@@ -369,6 +451,9 @@ package lmd_tb_pkg;
             trailer_t expected;
 
             merged = int'(trailer[53:48]);
+            // A merged count of 63 can stand for more frames, as many as the run merged behind it
+            if (merged == 63 && model.finished.size() > 0 && saturated_merges.exists(model.finished[0].number))
+                merged = saturated_merges[model.finished[0].number] - 1;
             if (!frame_expected(merged + 1)) begin
                 fail($sformatf("cycle %0d: %s covers frames that have not ended", cycle, record_text(trailer)));
                 return;
@@ -436,6 +521,13 @@ package lmd_tb_pkg;
                 fail($sformatf("frame %0d: %0d delivered and %0d dropped records, the model gives %0d%s",
                                group[0].number, seen, dropped, records_min,
                                (records_min == records_max) ? "" : $sformatf(" to %0d", records_max)));
+
+            // A dropped count of 4095 needs at least that many records that were not delivered
+            if (dropped == 4095 && seen + dropped > records_max)
+                fail($sformatf("frame %0d: %0d delivered records and dropped saturated at 4095, the model gives at most %0d records",
+                               group[0].number, seen, records_max));
+
+            keep_trailer(cycle, trailer, group, seen);
             if (measure_rows)
                 measure_row_cycles(group[0]);
             delivered.delete();
@@ -608,6 +700,20 @@ package lmd_tb_pkg;
                 if (model.finished[i].has_trailer)
                     count++;
             return count;
+        endfunction
+
+        function void keep_trailer(longint cycle, bit [63:0] trailer, frame_expect group[$], int seen);
+            port_trailer entry;
+            entry = new(cycle, trailer, group, seen);
+            delivered_trailers.push_back(entry);
+        endfunction
+
+        // Delivered trailer whose first frame has the given number, null if none
+        function port_trailer trailer_from(int number);
+            foreach (delivered_trailers[k])
+                if (delivered_trailers[k].frames[0].number == number)
+                    return delivered_trailers[k];
+            return null;
         endfunction
     endclass
 
