@@ -14,7 +14,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(master).v)
 SIM := poppy sim -nospecify --seed 1
 
-.PHONY: equivalence xcheck scan-sim
+.PHONY: equivalence xcheck scan-sim power-count
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -96,6 +96,21 @@ scan-sim: $(SCAN_NETLIST) tests/scan/lmd_scan_tb.sv tools/scan_chains.tcl
 	@$(SIM) -f $(SCAN_DIR)/files.f --top lmd_scan_tb > $(SCAN_DIR)/sim.log 2>&1; \
 	    status=$$?; grep -E '^(scan:|SCAN|ERROR|FATAL)' $(SCAN_DIR)/sim.log | head -n 40; \
 	    test $$status = 0 && grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log
+
+# Macro reads and cycle classes on the workload, counted by a module bound
+# into the RTL of POWER_COUNT_SOURCES while the testbench runs
+POWER_COUNT_SOURCES ?= $(BUILD)/src_c
+POWER_COUNT_DIR ?= $(TOOLS_OUT)/power_count
+
+power-count:
+	@mkdir -p $(POWER_COUNT_DIR)
+	@printf '%s\n' $(KIT_MODELS) $(addprefix $(POWER_COUNT_SOURCES)/,$(RTL_FILES)) \
+	    $(POWER_COUNT_SOURCES)/model/lmd_model_pkg.sv $(POWER_COUNT_SOURCES)/tb/lmd_tb_pkg.sv \
+	    $(POWER_COUNT_SOURCES)/tb/lmd_tb.sv tests/power/lmd_power_count.sv > $(POWER_COUNT_DIR)/files.f
+	@echo "power-count: counting macro reads on the workload"
+	@$(SIM) -f $(POWER_COUNT_DIR)/files.f --top lmd_tb +test=workload +period_ns=6.25 > $(POWER_COUNT_DIR)/sim.log 2>&1; \
+	    status=$$?; grep -E '^(POWER|BENCH)' $(POWER_COUNT_DIR)/sim.log | tee $(POWER_COUNT_DIR)/reads.txt; \
+	    test $$status = 0 && grep -q '^BENCH PASS' $(POWER_COUNT_DIR)/sim.log
 
 # Equivalence of revision B with revision A
 include tools/revision_eq.mk
