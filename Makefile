@@ -281,6 +281,22 @@ clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb $(FLOW_B1)/8_final.odb
 	SKEW_DEF=$(FLOW_B1)/8_final.def SKEW_REVISION=B1 SKEW_OUT=$(REPORT_DIR)/clock_skew_b1 \
 	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_b1.log,scripts/clock_skew.tcl)
 
+# Power of revision C by unit, at the activity of a sign-off run: instance
+# power from the routed layout with the flow's extraction, grouped by unit
+# beside sign-off's own figures, and the macro reads that the workload uses
+.PHONY: power-study-c
+POWER_C_DEF ?= $(FLOW_C)/8_final.def
+POWER_C_SIGNOFF ?= $(BUILD)/signoff/lmd_c
+POWER_C_ACTIVITY ?= $(POWER_C_SIGNOFF)/activity/activity.tcl
+POWER_C_SOURCES ?= $(SRC_C)
+POWER_C_OUT = $(REPORT_DIR)/power_c
+power-study-c:
+	@mkdir -p $(POWER_C_OUT)
+	POWER_DEF=$(POWER_C_DEF) POWER_ACTIVITY=$(POWER_C_ACTIVITY) POWER_OUT=$(CURDIR)/$(POWER_C_OUT) \
+	    $(call PNR_RUN,$(POWER_C_OUT)/power_units.log,scripts/power_units.tcl)
+	python3 scripts/power_units.py $(POWER_C_OUT) $(POWER_C_ACTIVITY) $(POWER_C_SIGNOFF)
+	$(MAKE) --no-print-directory power-count POWER_COUNT_SOURCES=$(POWER_C_SOURCES) POWER_COUNT_DIR=$(POWER_C_OUT)
+
 # Hand-off views of each revision in its own folder: the GDS, the LEF
 # abstract, Liberty and SPEF at each corner (one session a corner), the
 # netlists with and without supplies, and the SDC of each mode
