@@ -679,12 +679,15 @@ clock tree, scan chains and views (``views/C/``).
      - 0.09%
    * - Sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS; the release bar on mutants is not met (README, section
-       Open items)
+     - SIGNOFF PASS, and from release 1.4 also at the release bars
 
 The block's share of the static drop is 0.09% of the 3% per rail, so your
 grid may take the rest, as for B. The power rises with the clock and with
-the larger output stage. Time C with its own views. Its point-port
+the larger output stage. The bench workload keeps rows in flight in about
+half of all cycles. On 1080p60 video, where that share is about 4%, C is
+estimated to draw about 39 mW at the typical corner, most of it clock
+power (run record 23). This is an estimate from the workload's figures,
+not a sign-off result, so budget your supply for the 65.3 mW. Time C with its own views. Its point-port
 registers are clocked later than the mean arrival by about 0.3 ns, inside
 sign-off's 0.5 ns, so that ``pt_ready`` and ``pt_data`` share the port's
 1.44 ns, and the Liberty arcs at those pins include it.

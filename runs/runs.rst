@@ -362,3 +362,33 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 673,050, 673,598, 673,598, 688,044
+   * - 22
+     - Trailer saturation checks in the testbench; no layout run (bench,
+       gate-level runs, coverage and mutants of A, B, B1 and C)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 23
+     - Power study of C on release 1.3's routed layout; no layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 688,044
+   * - 24
+     - Release 1.4: ``make signoff`` from a clean checkout of e6787cb, all
+       four revisions, then ``signoff run --release`` on each (sign-off; A,
+       B, B1, C)
+     - GDS
+     - +0.583, +0.585, +0.585, +0.032
+     - 0.00
+     - +0.068, +0.047, +0.042, +0.035
+     - not read
+     - 0
+     - 673,050, 673,598, 673,598, 688,044
