@@ -87,8 +87,11 @@ layout tool.
      - 7.1 s
      - 5.5 s
 
-CI (``.ci/run`` on a fresh clone of e6787cb with an empty ``HOME``) passed
-in 4 minutes 28 seconds, while the release build ran beside it.
+CI (``.ci/run`` on a fresh clone with an empty ``HOME``) passed on e6787cb
+in 4 minutes 28 seconds, while the release build ran beside it, and on
+868392e, which records this release, in 4 minutes 40 seconds alone. The
+longer runs of the testbench add about a minute to release 1.3's
+3 minutes 41 seconds.
 
 The lock check passed in each of the four sign-off runs. The mutant
 survivors, none of which the new checks reach, are listed in run record 22
