@@ -179,8 +179,8 @@ The release 1.3 figures are from that release's run (run record 21). The
 others come from ``signoff run --only`` on each configuration with the new
 text: bench, gate-level runs, coverage and mutants on A, the same on C with
 mutants run from a copy of C's configuration without release 1.3's extra bench, and
-bench and gate-level runs on B and B1. B's gate-level runs used the text
-before the review's fixes, and every other figure the final text. C's mutant 30 is now caught by ``backpressure``. The
+bench and gate-level runs on B and B1, every one of them on the final
+text. Run record 24 repeats all of them in the release run. C's mutant 30 is now caught by ``backpressure``. The
 survivors were tried against the new checks in those runs, every run on
 every survivor, and none of them is caught:
 
