@@ -23,9 +23,9 @@ same cycle, and the logs of the three host runs are identical to release
 
 Against release 1.3's text (commit a46ce07), ``git diff --stat`` gives::
 
-    tb/lmd_tb.sv     | 316 +++++++++++++++++++++++++++++++++++++++++++++++
-    tb/lmd_tb_pkg.sv | 106 +++++++++++++++++++
-    2 files changed, 422 insertions(+)
+    tb/lmd_tb.sv     | 352 +++++++++++++++++++++++++++++++++++++++++++++++
+    tb/lmd_tb_pkg.sv | 106 +++++++++++++++++
+    2 files changed, 458 insertions(+)
 
 No line was removed or changed. The added checks, in the order in which
 they run:
