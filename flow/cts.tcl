@@ -7,11 +7,20 @@ set_dont_use $lmd_dont_use
 
 # Build one tree over registers, clock gates and the SRAM clock pins.
 # Clusters of eight keep the leaves within the kit's fanout limit.
+set cluster_diameter 60
+
+# Revision C1 fills its leaf clusters over a wider span, because the leaf
+# buffers draw most of the tree's power and 60 um left 3.8 sinks a leaf on
+# revision C's root. Spans of 90, 120 and 150 um were tried on C's placement
+# (run record 25), and 120 um drew the least.
+if {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"} {
+    set cluster_diameter 120
+}
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_max_diameter $cluster_diameter \
     -max_skew 0.15
 set_propagated_clock [all_clocks]
 

@@ -10,6 +10,17 @@ set read_lead_max 0.40
 set read_buffer sg13g2_buf_4
 set read_reach 250.0
 
+# Taps onto the tree: a buffer of the macro's own, and for revision C1's
+# shallower power tree, whose levels lie further apart, also a pair of them
+set read_vias {buffer}
+set read_via_delays {0.13}
+set read_window_only 0
+if {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"} {
+    set read_vias {buffer pair}
+    set read_via_delays {0.13 0.26}
+    set read_window_only 1
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 estimate_parasitics -placement
@@ -153,8 +164,9 @@ foreach pin $read_pins {
             set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
             if {$distance > $reach} continue
             if {[lmd_net_loads $net] + 1 > 8} continue
-            foreach via {buffer} delay {0.13} {
+            foreach via $read_vias delay $read_via_delays {
                 set estimate [expr {$arrival + $delay + 0.0001 * $distance}]
+                if {$read_window_only && ($estimate < $low || $estimate > $high)} continue
                 set error [expr {$estimate > $goal ? 3.0 * ($estimate - $goal) : $goal - $estimate}]
                 if {$error < $best_error} {
                     set best_error $error
@@ -186,6 +198,21 @@ foreach pin $read_pins {
         [$buffer findITerm X] connect $buffer_net
         $pin connect $buffer_net
         incr buffered
+    } elseif {$via eq "pair"} {
+        # Chain two buffers beside the pin
+        set pair_input $net
+        foreach stage {a b} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $read_buffer] "read_clock_buf_${moved}_$stage"]
+            set buffer_net [odb::dbNet_create $block "read_clock_${moved}_$stage"]
+            $buffer_net setSigType CLOCK
+            $buffer setLocation [expr {round($pin_x * $dbu)}] [expr {round($pin_y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $pair_input
+            [$buffer findITerm X] connect $buffer_net
+            set pair_input $buffer_net
+        }
+        $pin connect $pair_input
+        incr buffered 2
     } else {
         $pin connect $net
     }

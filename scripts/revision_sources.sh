@@ -1,7 +1,7 @@
 #!/bin/sh
-# Revision sources from the frozen text and a patch
+# Revision sources from the frozen text and its patches
 set -eu
-patch_file=$1
+patch_files=$1
 out=$2
 shift 2
 
@@ -14,15 +14,17 @@ for file in "$@"; do
     cp "$file" "$work/$file"
 done
 
-# Apply the revision's patch, refusing fuzz and rejects
-if ! patch -p1 -d "$work" --batch --forward --fuzz=0 --no-backup-if-mismatch -s < "$patch_file"; then
-    echo "sources: $patch_file does not apply to the frozen text" >&2
-    exit 1
-fi
-if find "$work" -name '*.rej' -o -name '*.orig' | grep -q .; then
-    echo "sources: $patch_file left rejects" >&2
-    exit 1
-fi
+# Apply the revision's patches in order, refusing fuzz and rejects
+for patch_file in $patch_files; do
+    if ! patch -p1 -d "$work" --batch --forward --fuzz=0 --no-backup-if-mismatch -s < "$patch_file"; then
+        echo "sources: $patch_file does not apply" >&2
+        exit 1
+    fi
+    if find "$work" -name '*.rej' -o -name '*.orig' | grep -q .; then
+        echo "sources: $patch_file left rejects" >&2
+        exit 1
+    fi
+done
 
 # Replace a file of the copy only where its content differs, so that the
 # stages behind it keep their dates
@@ -38,4 +40,4 @@ patched=0
 for file in "$@"; do
     cmp -s "$file" "$out/$file" || patched=$((patched + 1))
 done
-echo "sources: $out from $patch_file, $patched files patched, $changed replaced"
+echo "sources: $out from $patch_files, $patched files patched, $changed replaced"
