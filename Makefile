@@ -15,7 +15,7 @@ export LMD_OUTLINE_DEF ?=
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 project-checks-c1 project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -113,11 +113,12 @@ ci-flow: place floorplan-check early
 # command on both revisions and the project's own checks. SIGNOFF_FLAGS can
 # add --record.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-b eco-b1 layout-c views
+signoff: gds eco-b eco-b1 layout-c layout-c1 views
 	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b1.toml --out $(BUILD)/signoff/lmd_b1 $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_c.toml --out $(BUILD)/signoff/lmd_c $(SIGNOFF_FLAGS)
+	signoff run signoff/lmd_c1.toml --out $(BUILD)/signoff/lmd_c1 $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 # The project's own checks of what the sign-off command does not measure
@@ -154,6 +155,7 @@ project-checks: floorplan-check
 	$(MAKE) clock-skew
 	$(MAKE) revision-equivalence
 	$(MAKE) project-checks-c
+	$(MAKE) project-checks-c1
 
 # The project's own checks of revision C: the floorplan of its outline,
 # scan shift, the four-state reset on its RTL and netlist, stack traffic,
@@ -175,6 +177,24 @@ project-checks-c: layout-c
 	SKEW_DEF=$(FLOW_C)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c \
 	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_c.log,scripts/clock_skew.tcl)
 	sh tests/formal/out_fifo_eq.sh $(BUILD)/formal
+
+# The project's own checks of revision C1, as revision C's, with the proofs
+# that its clock gating changes no output
+project-checks-c1: layout-c1
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_C1)/2_floorplan.def floorplan
+	openroad -exit -no_splash -python scripts/floorplan_check.py $(FLOW_C1)/4_place.def placed
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW_C1)/8_final.v
+	$(MAKE) xcheck RTL_FILES="$(C1_RTL_FILES)"
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_C1)/8_final.v XCHECK_PLUSARGS=+stitched
+	@mkdir -p $(BUILD)/reports
+	openroad -exit -no_splash -python scripts/stack_traffic.py $(FLOW_C1)/8_final.def \
+	    $(BUILD)/reports/stack_traffic_c1.rst --strict
+	BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(FLOW_C1)/8_final.odb SLEW_REVISION=C SLEW_TARGET=0.8 \
+	    SLEW_SIGNOFF=$(BUILD)/signoff/lmd_c1 SLEW_REPORT=$(BUILD)/reports/slew_nets_c1.txt \
+	    $(call PNR_RUN,$(BUILD)/reports/slew_nets_c1.log,scripts/slew_nets.tcl)
+	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_C1)/8_final.def
+	SKEW_DEF=$(FLOW_C1)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c1 \
+	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_c1.log,scripts/clock_skew.tcl)
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
@@ -270,6 +290,28 @@ groute-c: synth-c $(FLOW_B)/8_final.odb
 layout-c: synth-c $(FLOW_B)/8_final.odb
 	$(C_MAKE) gds
 
+# Revision C1: revision C's RTL with more clock gating, its patch applied
+# after C's, laid out again by C's scripts in B's outline with the clock tree
+# built for power
+SRC_C1 := $(BUILD)/src_c1
+SYNTH_C1_DIR := $(BUILD)/synth_c1
+FLOW_C1 := $(BUILD)/flow_c1
+C1_RTL_FILES = $(addprefix $(SRC_C1)/,$(RTL_FILES))
+C1_MAKE = LMD_REVISION=C LMD_CLOCK_TREE=power $(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_C1_DIR) \
+    RTL_FILES="$(C1_RTL_FILES)" FLOW_OUT=$(FLOW_C1) LMD_OUTLINE_DEF=$(CURDIR)/$(FLOW_B)/8_final.def
+sources-c1: FORCE
+	@sh scripts/revision_sources.sh "eco/c.patch eco/c1.patch" $(SRC_C1) $(FROZEN_SOURCES)
+synth-c1: sources-c1
+	$(C1_MAKE) $(SYNTH_C1_DIR)/$(TOP).v
+place-c1: synth-c1 $(FLOW_B)/8_final.odb
+	$(C1_MAKE) place
+cts-c1: synth-c1 $(FLOW_B)/8_final.odb
+	$(C1_MAKE) cts
+groute-c1: synth-c1 $(FLOW_B)/8_final.odb
+	$(C1_MAKE) groute
+layout-c1: synth-c1 $(FLOW_B)/8_final.odb
+	$(C1_MAKE) gds
+
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports
 clock-skew: $(FLOW_OUT)/8_final.odb $(FLOW_B)/8_final.odb $(FLOW_B1)/8_final.odb scripts/clock_skew.tcl
@@ -332,7 +374,7 @@ $(VIEW_DIR)/$(1)/lmd_$(3).lib $(VIEW_DIR)/$(1)/lmd_$(3).spef $(if $(filter slow,
     $(VIEW_DIR)/$(1)/lmd.v $(VIEW_DIR)/$(1)/lmd_pg.v) &: $(2)/8_final.odb $(VIEW_INPUTS)
 	@echo "views: revision $(1), $(3) corner"
 	@mkdir -p $(VIEW_DIR)/work/$(1)
-	LMD_REVISION=$(1) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
+	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
 	    VIEW_WORK=$(CURDIR)/$(VIEW_DIR)/work/$(1) \
 	    $(call PNR_RUN,$(VIEW_DIR)/work/$(1)/$(3).log,flow/views.tcl)
 	sed -i -e '1i /* Generated by make views from revision $(1) */' -e '1{\%^/\*%d}' $(VIEW_DIR)/$(1)/lmd_$(3).lib
@@ -344,7 +386,7 @@ define view_mode
 $(VIEW_DIR)/$(1)/lmd_$(3).sdc: $(2)/8_final.odb $(VIEW_INPUTS)
 	@echo "views: revision $(1), $(3) mode"
 	@mkdir -p $(VIEW_DIR)/work/$(1)
-	LMD_REVISION=$(1) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=slow VIEW_MODE=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
+	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=slow VIEW_MODE=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
 	    $(call PNR_RUN,$(VIEW_DIR)/work/$(1)/$(3).log,flow/views.tcl)
 endef
 
@@ -353,12 +395,16 @@ $(eval $(call view_rules,B,$(FLOW_B)))
 $(eval $(call view_rules,B1,$(FLOW_B1)))
 $(eval $(call view_rules,C,$(FLOW_C)))
 
-views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1) $(VIEW_FILES_C)
+# Revision C1 is timed with revision C's constraints
+VIEW_SDC_C1 := C
+$(eval $(call view_rules,C1,$(FLOW_C1)))
+
+views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1) $(VIEW_FILES_C) $(VIEW_FILES_C1)
 
 # Copy the built LEF and Liberty of every revision into views/ to be
 # committed
 views-update: views
-	for revision in A B B1 C; do \
+	for revision in A B B1 C C1; do \
 	    mkdir -p views/$$revision; \
 	    cp $(VIEW_DIR)/$$revision/lmd.lef $(VIEW_DIR)/$$revision/lmd_*.lib views/$$revision/; \
 	done

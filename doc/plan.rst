@@ -1558,6 +1558,189 @@ channels and the power grid follow from B's outline exactly as in A. C's
 synthesized cells and macros fill 52.2% of the core at the floorplan.
 Sign-off's frozen check holds C's pins, pin order and outline to B's.
 
+Revision C1
+===========
+
+Revision C1 is revision C with more clock gating. It keeps C's function,
+limits, outline and pins, and every output bit (``pt_valid``, ``pt_data``
+and ``scan_out``) is C's in every cycle after reset, whether a record is
+offered or not. Its RTL is C's with ``eco/c1.patch`` applied after
+``eco/c.patch`` (``make sources-c1``), and the locked testbench judges it as
+it judges C.
+
+Clock gating
+------------
+
+A register group is gated only where no output can tell, and every gated
+group is of one of two kinds:
+
+* First kind: in every gated cycle the register would load its own value,
+  because its load condition cannot be true while the enable is low.
+* Second kind: a value that the register would load in a gated cycle is
+  never used by any output before the register's next load.
+
+Every gate is an ``lmd_clock_gate`` with ``SCE`` on ``scan_en``, so in
+``shift`` every gate is open and the chains shift as in C. Every enable is
+an OR of register outputs and of its unit's reset (``rst_sync_n`` low, or
+``srst_n`` low in the output FIFO), so a gate is open while reset is held.
+This matters because the testbench holds ``rst_n`` low from time zero with
+no falling edge, so reset acts only at clock edges. A gated register keeps
+its own load condition in its RTL, and a gate that is held open therefore
+changes no register. No latency of C changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 16 32
+
+   * - Gate
+     - Registers (flops)
+     - Kind
+     - Enable
+     - Why no output can tell
+   * - ``u_config.u_active_gate``
+     - ``frame_lines``, ``y_h``, ``x_c``, ``f_h``, ``f_x``, ``bg_default``,
+       ``t_c``, ``t_b``, ``run_min``, ``run_max``, ``frame_enabled`` (110)
+     - first
+     - ``frame_sof``
+     - the active set loads only at the swap, which is ``frame_sof``
+   * - ``u_stream_rx.u_shadow_gate``
+     - ``shadow_w0`` to ``shadow_w3`` (84)
+     - first
+     - ``packet_open``
+     - they load only on payload beats, which come only in an open packet
+   * - ``u_stream_rx.u_beat_gate``
+     - ``packet_check`` (32)
+     - first
+     - ``beat_valid``
+     - it loads only on header and payload beats
+   * -
+     - ``beat_data_q`` (32)
+     - second
+     - ``beat_valid``
+     - it is read only as the source of ``lb_wr_data`` under
+       ``pixel_write`` and as the row table's write data under
+       ``tbl_wr_en``, and both follow a beat by one cycle
+   * - ``u_stream_rx.u_write_gate``
+     - ``lb_wr_data`` (32)
+     - second
+     - ``pixel_write``
+     - a bank writes it only under ``lb_wr_en``, which is ``pixel_write``
+       one cycle later
+   * - ``u_threshold.u_first_gate``
+     - ``row_word`` (64)
+     - first
+     - ``rg_first``
+     - it loads only on a row's first group
+   * - ``u_threshold.u_group_gate``
+     - ``a_col``, ``a_row``, ``a_first``, ``a_last``, ``a_centre``,
+       ``a_resp``, ``a_eligible``, ``a_w``, ``a_level``, ``a_contrast``,
+       ``a_pixel_sum`` (163)
+     - second
+     - ``rg_present``
+     - they are used only under ``a_valid``, which follows ``rg_valid``, and
+       ``rg_valid`` needs the ridge filter's ``present_valid``
+       (``rg_present``)
+   * - ``u_threshold.u_compare_gate``
+     - ``update_level`` (64), ``segment_accumulator`` (14)
+     - first
+     - ``a_valid``
+     - they load only under ``a_valid``
+   * -
+     - ``th_col``, ``th_row``, ``th_first``, ``th_last``, ``th_mark``,
+       ``th_resp`` (78)
+     - second
+     - ``a_valid``
+     - extraction uses them only under ``th_valid``, which follows
+       ``a_valid``, except ``th_mark[0]`` beside a row's last group, where
+       ``e1_last`` masks it
+   * - ``u_extract.u_held_gate``
+     - ``e1_col``, ``e1_row``, ``e1_first``, ``e1_last``, ``e1_mark``,
+       ``e1_peak`` (74)
+     - first
+     - ``th_valid``
+     - they load only under ``th_valid``
+   * - ``u_extract.u_run_gate``
+     - ``open_start``, ``open_peak`` (22)
+     - first
+     - ``e1_valid``
+     - they load only when a held group is processed, which needs
+       ``e1_valid``
+   * -
+     - ``c_row``, ``c_first``, ``c_last``, ``c_peak`` (71)
+     - second
+     - ``e1_valid``
+     - a candidate is queued only under ``c_valid`` or ``c_end``, which are
+       set only from a processed group
+   * - ``u_extract.u_queue_gate``
+     - ``q_row``, ``q_first``, ``q_last``, ``q_peak`` (80)
+     - second
+     - ``c_valid[0]`` or ``q_record[1]``
+     - a queued word reaches ``rec_data`` only under its ``q_record``, which
+       is set only from a kept candidate or from ``q_record[1]``, and a
+       second candidate never comes without a first
+   * - ``u_fetch.u_engine.u_request_gate``
+     - ``lane_x`` (104), ``delayed_valid`` (16)
+     - first
+     - ``busy``, ``row_go`` or ``requests_pending``
+     - ``lane_x`` loads only on ``row_go`` or in a busy cycle, and every
+       ``delayed_valid`` is 0 in a gated cycle
+   * -
+     - ``delayed_column``, ``delayed_fx``, ``delayed_fy``,
+       ``delayed_left``, ``delayed_right`` (176), ``delayed_group`` (42)
+     - second
+     - ``busy``, ``row_go`` or ``requests_pending``
+     - a stage is used only behind a request that issued in a busy cycle,
+       and ``requests_pending`` is high in the cycle after every busy cycle
+       and every cycle with a request in the delay line
+   * - ``u_fetch.u_line_buffer.u_window_gate``
+     - ``window_top``, ``window_bottom`` (256)
+     - second
+     - ``capture_done``
+     - a lane uses a window byte only for a request whose bank read was
+       issued two cycles before the window loads, and ``capture_done`` is
+       that read followed through two registers
+   * - ``u_out_fifo.u_second_gate``
+     - ``front_kept_ready``, ``second_kept_wait`` (128)
+     - second
+     - ``second_valid_ready`` or ``second_valid_wait``, or ``srst_n`` low
+     - each word is selected only under its hold bit (``front_hold_ready``,
+       ``second_hold_wait``), which is ``second_valid`` of the cycle before
+       or is set by reset
+   * - ``u_out_fifo.u_front_gate``
+     - ``front_kept_wait`` (64)
+     - second
+     - ``front_valid_ready`` or ``front_valid_wait``, or ``srst_n`` low
+     - the word is selected only under ``front_hold_wait``, which is
+       ``head_valid`` and ``front_valid`` of the cycle before or is set by
+       reset
+
+Note that the head loads the front entry also while ``pt_valid`` is low, so
+``pt_data`` shows the FIFO's kept words in cycles with no record. Their gates
+must be open in reset for that reason, or ``pt_data`` would show a word from
+before reset where C shows 0.
+
+The gates add three registers: ``requests_pending`` in the fetch engine and
+``read_done`` and ``capture_done`` in the line buffer. The ridge filter gives
+its ``present_valid`` to the threshold as ``rg_present``. In synthesis the
+gated groups take 1,702 flops off the free clock, which keeps 1,107 of C1's
+5,026 (C: 2,806 of 5,023), and the block has 21 gates against C's 7.
+
+These registers stay on the free clock:
+
+* The macro capture registers (the line buffer's ``captured``, the
+  background's ``stored_word`` and the output FIFO's ``memory_q``), because
+  their clocks must stay 0.15 to 0.40 ns behind their macro's read clock
+  (see `Read clocks`_).
+* The output FIFO's head, the 65 registers that drive ``pt_valid`` and
+  ``pt_data``, which keep C's point-port timing.
+* The fetch engine's ``read_address``, with ``read_enable`` and
+  ``read_swap``, because they drive the address and enable pins of the
+  early-clocked banks.
+* Every valid bit, and the registers that load on events of their own: the
+  stream receiver's input registers, ``table_complete``, ``coverage_end``
+  and ``read_high`` in the configuration, the trailer, the event counts and
+  the waiting trailer in extraction, and the row state of the fetch engine.
+
 Results
 =======
 
