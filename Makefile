@@ -95,7 +95,7 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def --out $(BUILD)/signoff/ci-early
 
 # What CI runs: the sign-off command's function checks, the testbench on
-# revision B1's and revision C's RTL, the flow through global placement
+# the RTL of revisions B1, C and C1, the flow through global placement
 # with its checks, and equivalence of the placed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
@@ -104,6 +104,8 @@ ci:
 	signoff run signoff/lmd_b1.toml --only design,bench --out $(BUILD)/signoff/ci-function-b1
 	$(MAKE) sources-c
 	signoff run signoff/lmd_c.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-c
+	$(MAKE) sources-c1
+	signoff run signoff/lmd_c1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-c1
 	$(MAKE) ci-flow
 
 ci-flow: place floorplan-check early

@@ -81,3 +81,13 @@ extra_rules = false
 start = "build/flow_b/8_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "revision C1 is revision C with more clock gating, laid out again from the RTL, and keeps B's die and pin positions"
+
+# Committed hand-off views of revision C1, equal to those that make views
+# writes from the layout
+[[rebuilt]]
+committed = "views/C1/*.lef"
+built = "build/views/C1/*.lef"
+
+[[rebuilt]]
+committed = "views/C1/*.lib"
+built = "build/views/C1/*.lib"
