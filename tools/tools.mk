@@ -14,7 +14,7 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/verilog/$(master).v)
 SIM := poppy sim -nospecify --seed 1
 
-.PHONY: equivalence xcheck scan-sim power-count
+.PHONY: equivalence xcheck scan-sim power-count activity
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -112,6 +112,35 @@ power-count:
 	    status=$$?; grep -E '^(POWER|BENCH)' $(POWER_COUNT_DIR)/sim.log | tee $(POWER_COUNT_DIR)/reads.txt; \
 	    test $$status = 0 && grep -q '^BENCH PASS' $(POWER_COUNT_DIR)/sim.log
 
+# Switching activity of a netlist under a bench, without delays: a SAIF
+# file from the simulator over the run from ACTIVITY_FROM_PS on, and the
+# activity of every connected pin and port by its layout name
+ACTIVITY_NETLIST ?= $(BUILD)/flow_c/8_final.v
+ACTIVITY_BENCH_FILES ?= model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv
+ACTIVITY_BENCH_TOP ?= lmd_tb
+ACTIVITY_PLUSARGS ?= +test=workload +period_ns=6.25
+ACTIVITY_PASS ?= BENCH PASS
+ACTIVITY_PERIOD_NS ?= 6.25
+ACTIVITY_FROM_PS ?= 0
+ACTIVITY_OUT ?= $(TOOLS_OUT)/activity
+
+activity: $(ACTIVITY_NETLIST) $(ACTIVITY_BENCH_FILES) scripts/activity_from_saif.py
+	@mkdir -p $(ACTIVITY_OUT)
+	@rm -f $(ACTIVITY_OUT)/activity.saif $(ACTIVITY_OUT)/activity.tcl $(ACTIVITY_OUT)/status
+	@printf '%s\n' $(KIT_MODELS) $(ACTIVITY_NETLIST) $(ACTIVITY_BENCH_FILES) > $(ACTIVITY_OUT)/files.f
+	@echo "activity: $(ACTIVITY_BENCH_TOP) $(ACTIVITY_PLUSARGS) on $(ACTIVITY_NETLIST), log in $(ACTIVITY_OUT)/sim.log"
+	@{ start=$$(date +%s); \
+	   $(SIM) -f $(ACTIVITY_OUT)/files.f --top $(ACTIVITY_BENCH_TOP) $(ACTIVITY_PLUSARGS) \
+	       --activity $(ACTIVITY_OUT)/activity.saif --activity-scope $(ACTIVITY_BENCH_TOP).dut \
+	       --activity-from $(ACTIVITY_FROM_PS) 2>&1; \
+	   echo $$? > $(ACTIVITY_OUT)/status; \
+	   echo "activity: simulation took $$(( $$(date +%s) - start )) s"; } \
+	   | tee $(ACTIVITY_OUT)/sim.log | grep --line-buffered -E '^(\[|activity:|BENCH|FRAME|FIGURE|ERROR|FATAL)' || true
+	@test "$$(cat $(ACTIVITY_OUT)/status)" = 0 || { echo "activity: simulator exit $$(cat $(ACTIVITY_OUT)/status)"; exit 1; }
+	@grep -qx '$(ACTIVITY_PASS)' $(ACTIVITY_OUT)/sim.log || { echo "activity: the bench did not print $(ACTIVITY_PASS)"; exit 1; }
+	@python3 scripts/activity_from_saif.py $(ACTIVITY_NETLIST) $(ACTIVITY_OUT)/activity.saif $(ACTIVITY_OUT)/activity.tcl \
+	    --scope $(ACTIVITY_BENCH_TOP).dut --period-ns $(ACTIVITY_PERIOD_NS)
+
 # Equivalence of revision B with revision A
 include tools/revision_eq.mk
 
@@ -124,3 +153,34 @@ ECO_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_MAP = gatesyn --top eco_cones --lib $(ECO_LIB) \
     $$(grep -o 'cell *( *"\?sg13g2_[a-z0-9_]*' $(ECO_LIB) | sed 's/.*( *"\?//' | grep -vxF -e $(subst $() , -e ,$(strip $(3))) | sed 's/^/--dont-use /') \
     -o $(2) $(1) > $(2).log 2>&1 || { tail -n 5 $(2).log; exit 1; }
+
+# Trailer merge and reset bench on a revision's RTL, or on a copy of it with
+# one of the bench's fault patches applied
+TRAILER_DESIGN ?= design_c.json
+TRAILER_FAULT ?=
+TRAILER_ZERO_START ?=
+TRAILER_DIR ?= $(TOOLS_OUT)/trailer$(if $(TRAILER_FAULT),_$(TRAILER_FAULT))
+TRAILER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRAILER_DESIGN)"))["files"]))')
+
+.PHONY: trailer-bench
+
+trailer-bench:
+	@rm -rf $(TRAILER_DIR)
+	@mkdir -p $(TRAILER_DIR)
+	@files="$(TRAILER_RTL)"; \
+	if [ -n "$(TRAILER_FAULT)" ]; then \
+	    src=$$(dirname $$(dirname $$(echo $$files | cut -d' ' -f1))); \
+	    mkdir -p $(TRAILER_DIR)/src && cp -r $$src/rtl $(TRAILER_DIR)/src/rtl; \
+	    patch -p1 -d $(TRAILER_DIR)/src --batch --forward --fuzz=0 -s < tests/trailer/fault_$(TRAILER_FAULT).patch || exit 1; \
+	    files=$$(echo $$files | sed "s#$$src/#$(TRAILER_DIR)/src/#g"); \
+	    echo "trailer-bench: fault_$(TRAILER_FAULT).patch applied to a copy of $$src/rtl"; \
+	fi; \
+	printf '%s\n' $(KIT_MODELS) $$files model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv \
+	    tests/trailer/lmd_trailer_tb.sv > $(TRAILER_DIR)/files.f
+	@status=0; for run in merge reset; do \
+	    echo "trailer-bench: run $$run on the RTL of $(TRAILER_DESIGN)$(if $(TRAILER_ZERO_START), with every register starting at 0)"; \
+	    $(SIM) $(if $(TRAILER_ZERO_START),--x-initial 0) -f $(TRAILER_DIR)/files.f --top lmd_trailer_tb \
+	        +test=$$run +period_ns=6.25 > $(TRAILER_DIR)/$$run.log 2>&1; \
+	    rc=$$?; grep -E '^BENCH (ERROR|PASS|FAIL)' $(TRAILER_DIR)/$$run.log | head -n 3; \
+	    test $$rc = 0 && grep -q '^BENCH PASS' $(TRAILER_DIR)/$$run.log || status=1; \
+	done; test $$status = 0
