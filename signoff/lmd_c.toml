@@ -46,6 +46,14 @@ name = ["pt_valid", "pt_data*"]
 modes = ["shift"]
 output_ns = [0.0, 4.81]
 
+# Trailer merges whose flags differ and a waiting trailer through reset,
+# which the locked testbench does not reach
+[[extra_bench]]
+top = "lmd_trailer_tb"
+files = ["model/lmd_model_pkg.sv", "tb/lmd_tb_pkg.sv", "tests/trailer/lmd_trailer_tb.sv"]
+plusargs = ["+test=merge", "+test=reset"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
