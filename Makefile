@@ -51,10 +51,10 @@ $(ARRANGEMENT): FORCE
 $(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(SYNTH_DIR)/$(TOP).v $(LMD_OUTLINE_DEF),floorplan.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_COMMON) $(ARRANGEMENT) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
 $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/capture_place_c.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
-$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
+$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/clock_procs.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
+$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl flow/read_clock_eco.tcl flow/clock_procs.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
 $(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -197,6 +197,8 @@ project-checks-c1: layout-c1
 	openroad -exit -no_splash -python scripts/hold_share.py $(FLOW_C1)/8_final.def
 	SKEW_DEF=$(FLOW_C1)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_c1 \
 	    $(call PNR_RUN,$(REPORT_DIR)/clock_skew_c1.log,scripts/clock_skew.tcl)
+	sh tests/formal/c1_gating.sh $(BUILD)/formal_c1
+	sh tests/formal/c1_gating.sh --faults $(BUILD)/formal_c1
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)

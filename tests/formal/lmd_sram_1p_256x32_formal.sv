@@ -1,0 +1,17 @@
+// Single-port 256x32 SRAM, formal read model
+
+module lmd_sram_1p_256x32 (
+    input  logic        clk,
+    input  logic        en,
+    input  logic        we,
+    input  logic [7:0]  addr,
+    input  logic [31:0] wr_data,
+    output logic [31:0] rd_data,
+    input  logic [31:0] read_word
+);
+
+    // The unit leaves read_word unconnected. The miter drives it by
+    // hierarchical name from the read model that both copies share.
+    assign rd_data = read_word;
+
+endmodule
