@@ -1741,6 +1741,28 @@ These registers stay on the free clock:
   and ``read_high`` in the configuration, the trailer, the event counts and
   the waiting trailer in extraction, and the row state of the fetch engine.
 
+Clock tree for power
+--------------------
+
+C1's tree is built as C's, with one change: the clock-tree stage clusters
+sinks over up to 120 um instead of 60 um, still at most eight to a leaf
+buffer, so that leaves are fuller and fewer. On C's placement this cut the
+tree's power from 14.5 to 12.5 mW, and 90 um and 150 um drew more (run
+record 25). The fanout limit of 8 and the 150 ps clock-pin slew at typical
+hold as in C. Each gate is placed by its sinks and gets its own subtree,
+which the tree balances against the free leaves.
+
+A wider cluster spreads the arrivals of a bank's capture registers, and the
+read-clock taps that the clock-tree stage picks from placement estimates
+do not all hold on the routed wires. After routing, C1's flow therefore
+measures every macro's read-clock lead as the skew check does and moves
+taps until all 14 are inside the window: first the leaf buffers that drive
+only far capture registers, then each macro's first read-clock buffer,
+then the size of the buffer that drives the macro pin. A tap goes only on a
+free tree net driven by an ``sg13g2_buf_8`` or larger, within 800 um and
+within the fanout limit. Hold and the macro input pins are then repaired
+again.
+
 Results
 =======
 

@@ -17,6 +17,15 @@ set_dont_use $lmd_dont_use
 # 0.347 ns of slack, against 0.486 ns in release 1.0.
 lmd_repair_round 7_post_round1 0.03 25 0.3
 lmd_macro_pin_round 7_post_pins 0.45
+
+# Revision C1 takes its read clocks to the taps that the routed tree calls
+# for, and then repairs hold again, since a macro clocked later takes hold
+# from its address and data pins
+if {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"} {
+    source $::env(FLOW_DIR)/read_clock_eco.tcl
+    lmd_repair_round 7_post_round2 0.03 25 0
+    lmd_macro_pin_round 7_post_pins2 0.45
+}
 check_antennas -report_file $build/7_post_antenna.rpt
 
 # Time the result
