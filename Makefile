@@ -343,6 +343,42 @@ power-study-c:
 	python3 scripts/power_units.py $(POWER_C_OUT) $(POWER_C_ACTIVITY) $(POWER_C_SIGNOFF)
 	$(MAKE) --no-print-directory power-count POWER_COUNT_SOURCES=$(POWER_C_SOURCES) POWER_COUNT_DIR=$(POWER_C_OUT)
 
+# Power of a frame and of C1's clocked layout, measured in OpenROAD, whose
+# timer agrees with sign-off on the scan flops (run record 23), with the
+# cell Liberty that sign-off reads
+.PHONY: power-frame-c power-frame-c1 power-clocked-c1
+POWER_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FRAME_BENCH := model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tests/power/lmd_frame_tb.sv
+FRAME_FROM_PS := 24996875
+
+# $(call power_units,DEF,ACTIVITY,OUT)
+power_units = POWER_DEF=$(1) POWER_ACTIVITY=$(2) POWER_OUT=$(CURDIR)/$(3) POWER_CELL_LIBERTY=$(POWER_CELL_LIBERTY) \
+	    openroad -exit -no_splash -log $(3)/power_units.log scripts/power_units.tcl > /dev/null && \
+	    python3 scripts/power_units.py $(3) $(2)
+
+# $(call power_frame,LAYOUT FOLDER,OUT)
+define power_frame
+	@mkdir -p $(2)
+	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(1)/8_final.v ACTIVITY_BENCH_FILES="$(FRAME_BENCH)" \
+	    ACTIVITY_BENCH_TOP=lmd_frame_tb ACTIVITY_PASS="FRAME PASS" ACTIVITY_FROM_PS=$(FRAME_FROM_PS) \
+	    ACTIVITY_PLUSARGS="+period_ns=6.25 +window_from_ps=$(FRAME_FROM_PS)" ACTIVITY_OUT=$(2)/activity
+	$(call power_units,$(1)/8_final.def,$(2)/activity/activity.tcl,$(2))
+endef
+
+power-frame-c: layout-c
+	$(call power_frame,$(FLOW_C),$(REPORT_DIR)/power_frame_c)
+
+power-frame-c1: layout-c1
+	$(call power_frame,$(FLOW_C1),$(REPORT_DIR)/power_frame_c1)
+
+POWER_CLOCKED_OUT := $(REPORT_DIR)/power_clocked_c1
+power-clocked-c1: cts-c1
+	@mkdir -p $(POWER_CLOCKED_OUT)
+	NETLIST_DEF=$(FLOW_C1)/5_cts.def NETLIST_OUT=$(CURDIR)/$(POWER_CLOCKED_OUT)/5_cts.v \
+	    openroad -exit -no_splash -log $(POWER_CLOCKED_OUT)/netlist.log scripts/netlist_from_def.tcl > /dev/null
+	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(POWER_CLOCKED_OUT)/5_cts.v ACTIVITY_OUT=$(POWER_CLOCKED_OUT)/activity
+	$(call power_units,$(FLOW_C1)/5_cts.def,$(POWER_CLOCKED_OUT)/activity/activity.tcl,$(POWER_CLOCKED_OUT))
+
 # Hand-off views of each revision in its own folder: the GDS, the LEF
 # abstract, Liberty and SPEF at each corner (one session a corner), the
 # netlists with and without supplies, and the SDC of each mode

@@ -187,7 +187,7 @@ def main():
     parser = argparse.ArgumentParser(description="power, registers and macro use by unit")
     parser.add_argument("flow", help="folder that the timing script wrote")
     parser.add_argument("activity", help="activity file")
-    parser.add_argument("signoff", help="sign-off run's folder")
+    parser.add_argument("signoff", nargs="?", help="sign-off run's folder, whose figures are set beside the script's")
     args = parser.parse_args()
 
     print(f"power_units: reading {args.activity}")
@@ -196,12 +196,17 @@ def main():
     print(f"power_units: {len(activity)} entries, clock {clock_rate / 1e6:.1f} MHz")
 
     flow = read_power(os.path.join(args.flow, "instances.tsv"))
-    signoff = read_power(os.path.join(args.signoff, "power", "instances.tsv"))
-    if set(flow) != set(signoff):
-        fail(f"the flow's and sign-off's instance lists differ by {len(set(flow) ^ set(signoff))}")
-    report = json.load(open(need_file(os.path.join(args.signoff, "report.json"))))
-    figures = report["checks"]["power"]["figures"]
+    signoff = None
+    if args.signoff:
+        signoff = read_power(os.path.join(args.signoff, "power", "instances.tsv"))
+        if set(flow) != set(signoff):
+            fail(f"the flow's and sign-off's instance lists differ by {len(set(flow) ^ set(signoff))}")
+        report = json.load(open(need_file(os.path.join(args.signoff, "report.json"))))
+        figures = report["checks"]["power"]["figures"]
     print(f"power_units: {len(flow)} instances")
+
+    # Without a sign-off run, registers are weighed by the script's own figures
+    weight = signoff if signoff else flow
 
     clock = {row["instance"]: row for row in read_rows(os.path.join(args.flow, "clock.tsv"))}
     nets = read_rows(os.path.join(args.flow, "nets.tsv"))
@@ -221,14 +226,16 @@ def main():
     groups = defaultdict(lambda: [0.0, 0.0])
     for name, (cell, *values) in flow.items():
         groups[group(name, cell)][0] += values[3]
-        groups[group(name, cell)][1] += signoff[name][4]
+        groups[group(name, cell)][1] += weight[name][4]
     rows = []
     for key in ("clock", "sequential", "macro", "combinational"):
-        rows.append([key, mw(groups[key][0]), mw(groups[key][1]), f"{figures[key + '_power_mw']['value']:.2f}"])
+        rows.append([key, mw(groups[key][0])]
+                    + ([mw(groups[key][1]), f"{figures[key + '_power_mw']['value']:.2f}"] if signoff else []))
     flow_total = sum(value[4] for value in flow.values())
-    signoff_total = sum(value[4] for value in signoff.values())
-    rows.append(["total", mw(flow_total), mw(signoff_total), f"{figures['power_mw']['value']:.2f}"])
-    text = [table("Power by group (mW)", ["group", "flow", "sign-off instances", "sign-off report"], rows)]
+    rows.append(["total", mw(flow_total)]
+                + ([mw(sum(value[4] for value in signoff.values())), f"{figures['power_mw']['value']:.2f}"] if signoff else []))
+    text = [table("Power by group (mW)", ["group", "flow"] + (["sign-off instances", "sign-off report"] if signoff else []),
+                  rows)]
 
     # Power by unit, cells and macros apart
     by_unit = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -237,14 +244,21 @@ def main():
         entry[0] += 1
         column = 3 if MACRO_CELLS.match(cell) else 1
         entry[column] += values[3]
-        entry[column + 1] += signoff[name][4]
+        entry[column + 1] += weight[name][4]
     rows = []
     for key in UNIT_ORDER + EXTRA_UNITS:
         count, cells_flow, cells_signoff, macros_flow, macros_signoff = by_unit[key]
-        rows.append([key, count, mw(cells_flow), mw(cells_signoff), mw(macros_flow), mw(macros_signoff),
-                     mw(cells_flow + macros_flow), mw(cells_signoff + macros_signoff)])
-    text.append(table("Power by unit (mW)", ["unit", "instances", "cells flow", "cells sign-off", "macros flow",
-                                             "macros sign-off", "total flow", "total sign-off"], rows))
+        if signoff:
+            rows.append([key, count, mw(cells_flow), mw(cells_signoff), mw(macros_flow), mw(macros_signoff),
+                         mw(cells_flow + macros_flow), mw(cells_signoff + macros_signoff)])
+        else:
+            rows.append([key, count, mw(cells_flow), mw(macros_flow), mw(cells_flow + macros_flow)])
+    if signoff:
+        header = ["unit", "instances", "cells flow", "cells sign-off", "macros flow", "macros sign-off", "total flow",
+                  "total sign-off"]
+    else:
+        header = ["unit", "instances", "cells flow", "macros flow", "total flow"]
+    text.append(table("Power by unit (mW)", header, rows))
 
     # Clock tree by branch
     branches = defaultdict(lambda: [0, 0.0, 0.0])
@@ -254,10 +268,23 @@ def main():
         key = "SRAM read-clock buffers" if row["role"] == "read_clock" else row["branch"]
         branches[key][0] += 1
         branches[key][1] += flow[name][4]
-        branches[key][2] += signoff[name][4]
-    rows = [[key, *branches[key][:1], mw(branches[key][1]), mw(branches[key][2])]
+        branches[key][2] += weight[name][4]
+    rows = [[key, *branches[key][:1], mw(branches[key][1])] + ([mw(branches[key][2])] if signoff else [])
             for key in ["root", "SRAM read-clock buffers"] + sorted(k for k in branches if k not in ("root", "SRAM read-clock buffers"))]
-    text.append(table("Clock tree by branch (mW)", ["branch", "cells", "flow", "sign-off"], rows))
+    text.append(table("Clock tree by branch (mW)", ["branch", "cells", "flow"] + (["sign-off"] if signoff else []), rows))
+
+    # Leaf buffers: tree cells that drive a register or macro clock pin
+    sinks_of = defaultdict(int)
+    for net in nets:
+        driver = net["driver"]
+        if driver in clock and clock[driver]["role"] == "tree":
+            sinks_of[driver] += sum(1 for load in (net["loads"].split() if net["loads"] else [])
+                                    if clock.get(load, {}).get("role") == "sink")
+    leaves = {name: count for name, count in sinks_of.items() if count}
+    if leaves:
+        text.append(table("Leaf buffers", ["leaves", "sinks", "sinks a leaf", "leaves of one sink"],
+                          [[len(leaves), sum(leaves.values()), f"{sum(leaves.values()) / len(leaves):.2f}",
+                            sum(1 for count in leaves.values() if count == 1)]]))
 
     # Registers: count, gate, and the share of cycles in which Q changes
     registers = defaultdict(lambda: {"count": 0, "gated": 0, "changes": 0.0, "gated_changes": 0.0,
@@ -281,10 +308,10 @@ def main():
         if branch != "root":
             entry["gated"] += 1
             entry["gated_changes"] += share
-            entry["gated_power"] += signoff[name][4]
+            entry["gated_power"] += weight[name][4]
         else:
-            entry["free_power"] += signoff[name][4]
-        register_rows.append([name, unit[name], branch, f"{share:.4f}", f"{signoff[name][4] * 1e6:.3f}"])
+            entry["free_power"] += weight[name][4]
+        register_rows.append([name, unit[name], branch, f"{share:.4f}", f"{weight[name][4] * 1e6:.3f}"])
     rows = []
     for key in UNIT_ORDER + ["spare cells"]:
         entry = registers[key]
@@ -296,7 +323,7 @@ def main():
                      f"{100 * free_changes / free:.1f}" if free else "",
                      f"{100 * entry['gated_changes'] / entry['gated']:.1f}" if entry["gated"] else "",
                      entry["idle"], mw(entry["free_power"]), mw(entry["gated_power"])])
-    text.append(table("Registers by unit (change share in % of cycles; sign-off power in mW)",
+    text.append(table(f"Registers by unit (change share in % of cycles; {'sign-off' if signoff else 'flow'} power in mW)",
                       ["unit", "registers", "gated", "change ungated", "change gated", "under 1%",
                        "ungated power", "gated power"], rows))
 
@@ -311,21 +338,55 @@ def main():
         write = activity.get(f"{name}.A_WEN", (0.0, 0.0))
         bursts = read[0] / 2.0 / clock_rate
         rows.append([name.replace(".u_macro", ""), read_pin, f"{read[1]:.4f}", f"{bursts:.5f}", f"{write[1]:.4f}",
-                     mw(signoff[name][4])])
+                     mw(weight[name][4])])
     text.append(table("Macros (reads and writes per cycle)",
-                      ["macro", "read pin", "reads", "read bursts", "writes", "sign-off mW"], rows))
+                      ["macro", "read pin", "reads", "read bursts", "writes", f"{'sign-off' if signoff else 'flow'} mW"], rows))
+
+    # Clock arrival at the registers by branch, from sign-off's timing
+    if signoff:
+        branch_of = {row[0]: row[2] for row in register_rows}
+        rows = []
+        arrivals = {}
+        for corner in ("slow_1p08V_125C", "typ_1p20V_25C"):
+            path = need_file(os.path.join(args.signoff, "timing", "func", corner, "sta.tsv"))
+            by_branch = defaultdict(list)
+            with open(path) as stream:
+                for line in stream:
+                    fields = line.rstrip("\n").split("\t")
+                    if fields[0] != "sink":
+                        continue
+                    if len(fields) != 4 or not fields[2].endswith("/CLK"):
+                        fail(f"{path}: sink row not understood: {line.strip()[:120]}")
+                    register = fields[2][:-len("/CLK")]
+                    if register not in branch_of:
+                        fail(f"{path}: sink {register} is not a register of the layout")
+                    by_branch[branch_of[register]].append(float(fields[3]))
+            if sum(len(values) for values in by_branch.values()) != len(branch_of):
+                fail(f"{path} gives {sum(len(values) for values in by_branch.values())} register arrivals "
+                     f"for {len(branch_of)} registers")
+            arrivals[corner] = by_branch
+        for key in ["root"] + sorted(k for k in arrivals["slow_1p08V_125C"] if k != "root"):
+            row = [key, len(arrivals["slow_1p08V_125C"][key])]
+            for corner in ("slow_1p08V_125C", "typ_1p20V_25C"):
+                values = arrivals[corner][key]
+                row += [f"{min(values):.3f}", f"{sum(values) / len(values):.3f}", f"{max(values):.3f}"]
+            rows.append(row)
+        text.append(table("Clock arrival at the registers by branch (ns, sign-off, func)",
+                          ["branch", "registers", "slow min", "slow mean", "slow max", "typ min", "typ mean",
+                           "typ max"], rows))
 
     out = os.path.join(args.flow, "power_units.rst")
     with open(out, "w") as stream:
         stream.write("\n".join(text))
     with open(os.path.join(args.flow, "registers.tsv"), "w") as stream:
-        stream.write("register\tunit\tbranch\tchange_share\tsignoff_uw\n")
+        stream.write(f"register\tunit\tbranch\tchange_share\t{'signoff' if signoff else 'flow'}_uw\n")
         for row in register_rows:
             stream.write("\t".join(row) + "\n")
     with open(os.path.join(args.flow, "units.tsv"), "w") as stream:
-        stream.write("instance\tcell\tunit\tgroup\tflow_w\tsignoff_w\n")
+        stream.write("instance\tcell\tunit\tgroup\tflow_w" + ("\tsignoff_w\n" if signoff else "\n"))
         for name, (cell, *values) in flow.items():
-            stream.write(f"{name}\t{cell}\t{unit[name]}\t{group(name, cell)}\t{values[3]}\t{signoff[name][4]}\n")
+            stream.write(f"{name}\t{cell}\t{unit[name]}\t{group(name, cell)}\t{values[3]}"
+                         + (f"\t{signoff[name][4]}\n" if signoff else "\n"))
     print("\n".join(text))
     print(f"power_units: tables written to {out}")
 

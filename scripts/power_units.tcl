@@ -64,10 +64,29 @@ if {![info exists activity(clk)]} {
 }
 puts "power_units: [array size activity] entries[expr {$tail ne "" ? ", closing block of lines $tail_start to $number skipped" : ""}]"
 
-# Read the typical corner
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Read the typical corner. OpenROAD ignores the activity set on a net that
+# a clocked macro output drives, so the macros are read from copies whose
+# clock-to-output arcs are combinational. Their power tables are unchanged.
+set cell_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+if {[info exists ::env(POWER_CELL_LIBERTY)] && $::env(POWER_CELL_LIBERTY) ne ""} {
+    set cell_liberty $::env(POWER_CELL_LIBERTY)
+    if {![file isfile $cell_liberty]} {
+        fail "$cell_liberty is missing"
+    }
+}
+puts "power_units: cells from $cell_liberty"
+read_liberty $cell_liberty
+file mkdir $out/liberty
 foreach master $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+    set stream [open $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib]
+    set text [read $stream]
+    close $stream
+    set arcs [regsub -all {timing_type\s*:\s*rising_edge\s*;} $text {timing_type : combinational ;} text]
+    set copy [open $out/liberty/${master}_typ.lib w]
+    puts -nonewline $copy $text
+    close $copy
+    puts "power_units: $master read with $arcs clock-to-output arcs made combinational"
+    read_liberty $out/liberty/${master}_typ.lib
 }
 lmd_read_lefs
 puts "power_units: reading $def_file"
@@ -80,13 +99,24 @@ set block [ord::get_db_block]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# Extract the routed wires, or read the parasitics given as POWER_SPEF
+# Extract the routed wires, read the parasitics given as POWER_SPEF, or
+# estimate them from the placement of a layout that has no wires yet
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        incr routed
+    }
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     if {![file isfile $::env(POWER_SPEF)]} {
         fail "$::env(POWER_SPEF) is missing"
     }
     puts "power_units: reading parasitics from $::env(POWER_SPEF)"
     read_spef $::env(POWER_SPEF)
+} elseif {$routed == 0} {
+    puts "power_units: no routed nets, estimating the wires from placement"
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
 } else {
     puts "power_units: extracting"
     lmd_extract_spef $out/layout.spef {typ}
@@ -131,6 +161,9 @@ foreach inst [get_cells *] {
 }
 close $missing
 puts "power_units: $missing_count of $counted cell pins without annotated activity"
+if {$missing_count > 0} {
+    fail "$missing_count cell pins have no activity, listed in $out/unannotated.txt"
+}
 
 # Report the groups and each instance
 report_power -digits 6 > $out/report_power.txt
