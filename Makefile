@@ -54,7 +54,9 @@ $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/s
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/clock_procs.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl flow/read_clock_eco.tcl flow/clock_procs.tcl $(FLOW_OUT)/7_droute.odb,post_route.tcl))
+# Only the power tree's flow reads the routed tree's read-clock stage
+POST_ROUTE_TREE := $(if $(filter power,$(LMD_CLOCK_TREE)),flow/read_clock_eco.tcl flow/clock_procs.tcl)
+$(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl $(POST_ROUTE_TREE) $(FLOW_OUT)/7_droute.odb,post_route.tcl))
 $(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -346,7 +348,7 @@ power-study-c:
 # Power of a frame and of C1's clocked layout, measured in OpenROAD, whose
 # timer agrees with sign-off on the scan flops (run record 23), with the
 # cell Liberty that sign-off reads
-.PHONY: power-frame-c power-frame-c1 power-clocked-c1
+.PHONY: power-frame-c power-frame-c1 power-clocked-c power-clocked-c1
 POWER_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 FRAME_BENCH := model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tests/power/lmd_frame_tb.sv
 FRAME_FROM_PS := 24996875
@@ -371,13 +373,20 @@ power-frame-c: layout-c
 power-frame-c1: layout-c1
 	$(call power_frame,$(FLOW_C1),$(REPORT_DIR)/power_frame_c1)
 
-POWER_CLOCKED_OUT := $(REPORT_DIR)/power_clocked_c1
+# $(call power_clocked,LAYOUT FOLDER,OUT)
+define power_clocked
+	@mkdir -p $(2)
+	NETLIST_DEF=$(1)/5_cts.def NETLIST_OUT=$(CURDIR)/$(2)/5_cts.v \
+	    openroad -exit -no_splash -log $(2)/netlist.log scripts/netlist_from_def.tcl > /dev/null
+	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(2)/5_cts.v ACTIVITY_OUT=$(2)/activity
+	$(call power_units,$(1)/5_cts.def,$(2)/activity/activity.tcl,$(2))
+endef
+
+power-clocked-c: layout-c
+	$(call power_clocked,$(FLOW_C),$(REPORT_DIR)/power_clocked_c)
+
 power-clocked-c1: cts-c1
-	@mkdir -p $(POWER_CLOCKED_OUT)
-	NETLIST_DEF=$(FLOW_C1)/5_cts.def NETLIST_OUT=$(CURDIR)/$(POWER_CLOCKED_OUT)/5_cts.v \
-	    openroad -exit -no_splash -log $(POWER_CLOCKED_OUT)/netlist.log scripts/netlist_from_def.tcl > /dev/null
-	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(POWER_CLOCKED_OUT)/5_cts.v ACTIVITY_OUT=$(POWER_CLOCKED_OUT)/activity
-	$(call power_units,$(FLOW_C1)/5_cts.def,$(POWER_CLOCKED_OUT)/activity/activity.tcl,$(POWER_CLOCKED_OUT))
+	$(call power_clocked,$(FLOW_C1),$(REPORT_DIR)/power_clocked_c1)
 
 # Hand-off views of each revision in its own folder: the GDS, the LEF
 # abstract, Liberty and SPEF at each corner (one session a corner), the

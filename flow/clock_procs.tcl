@@ -97,3 +97,18 @@ proc lmd_capture_arrivals {inst_name port {which late}} {
     }
     return $capture_arrivals
 }
+
+# Read clock pins of the macros: port B of the two-port macros, the only
+# port of the single-port ones
+proc lmd_read_clock_pins {block} {
+    set read_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm B_CLK]
+        if {$pin eq "NULL"} {
+            set pin [$inst findITerm A_CLK]
+        }
+        lappend read_pins $pin
+    }
+    return $read_pins
+}

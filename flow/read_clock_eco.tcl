@@ -38,7 +38,9 @@ proc lmd_eco_tree_nets {block} {
 }
 
 # True if a net is driven through the given buffer, so that tapping the
-# buffer on it would close a loop
+# buffer on it would close a loop. A buffer already given a new tap in this
+# round is followed through that tap: a trial on C's RTL without this
+# tapped two leaves on each other's nets.
 proc lmd_eco_behind {net buffer} {
     for {set depth 0} {$depth < 40} {incr depth} {
         set driver [lmd_net_driver $net]
@@ -48,6 +50,10 @@ proc lmd_eco_behind {net buffer} {
         if {$driver eq $buffer} {
             return 1
         }
+        if {[info exists ::lmd_eco_pending([$driver getName])]} {
+            set net $::lmd_eco_pending([$driver getName])
+            continue
+        }
         set input [$driver findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return 0
@@ -55,6 +61,25 @@ proc lmd_eco_behind {net buffer} {
         set net [$input getNet]
     }
     return 0
+}
+
+# Macro name, earliest and latest capture-register arrival, and read-clock
+# arrival of a read-clock pin
+proc lmd_eco_leads {pin} {
+    set inst_name [string map {\\ ""} [[$pin getInst] getName]]
+    set port [string index [[$pin getMTerm] getName] 0]
+    set capture_arrivals [lmd_capture_arrivals $inst_name $port mean]
+    return [list $inst_name [tcl::mathfunc::min {*}$capture_arrivals] [tcl::mathfunc::max {*}$capture_arrivals] \
+        [lmd_clock_arrival [sta::db_to_sta_pin $pin] mean]]
+}
+
+# Stop on a moved buffer that now drives its own input
+proc lmd_eco_check_loops {buffers} {
+    foreach buffer $buffers {
+        if {[lmd_eco_behind [[$buffer findITerm A] getNet] $buffer]} {
+            error "read_clock_eco: [$buffer getName] is tapped behind itself"
+        }
+    }
 }
 
 # Tree net nearest a goal for a buffer whose input is on a tap: the arrival
@@ -88,20 +113,13 @@ proc lmd_eco_best_tap {tree_nets buffer now goal reach} {
     }
     if {$best ne ""} {
         incr ::lmd_eco_added([[lindex $best 0] getName])
+        set ::lmd_eco_pending([$buffer getName]) [lindex $best 0]
     }
     return $best
 }
 
 # Read-clock pins of the macros
-set read_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm B_CLK]
-    if {$pin eq "NULL"} {
-        set pin [$inst findITerm A_CLK]
-    }
-    lappend read_pins $pin
-}
+set read_pins [lmd_read_clock_pins $block]
 
 # Passes of three rounds
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -112,6 +130,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set tree_nets [lmd_eco_tree_nets $block]
     set band [expr {$read_lead_max - $read_lead_min - 2 * $read_margin}]
     array unset ::lmd_eco_added
+    array unset ::lmd_eco_pending
     set moves {}
     foreach pin $read_pins {
         set inst_name [string map {\\ ""} [[$pin getInst] getName]]
@@ -155,6 +174,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $input connect $candidate
         puts [format "read_clock_eco: leaf %s tapped on %s, estimate %.3f" [$leaf getName] [$candidate getName] $estimate]
     }
+    lmd_eco_check_loops [lmap move $moves {lindex $move 0}]
     lmd_eco_route read_clock_eco_leaves
     puts "read_clock_eco: [llength $moves] capture leaves tapped again"
 
@@ -164,14 +184,10 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lmd_extract read_clock_eco_macros
     set tree_nets [lmd_eco_tree_nets $block]
     array unset ::lmd_eco_added
+    array unset ::lmd_eco_pending
     set moves {}
     foreach pin $read_pins {
-        set inst_name [string map {\\ ""} [[$pin getInst] getName]]
-        set port [string index [[$pin getMTerm] getName] 0]
-        set capture_arrivals [lmd_capture_arrivals $inst_name $port mean]
-        set earliest [tcl::mathfunc::min {*}$capture_arrivals]
-        set latest [tcl::mathfunc::max {*}$capture_arrivals]
-        set now [lmd_clock_arrival [sta::db_to_sta_pin $pin] mean]
+        lassign [lmd_eco_leads $pin] inst_name earliest latest now
         set low_lead [expr {$earliest - $now}]
         set high_lead [expr {$latest - $now}]
         if {$low_lead >= $read_lead_min + $read_margin && $high_lead <= $read_lead_max - $read_margin} continue
@@ -206,6 +222,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $input connect $candidate
         puts [format "read_clock_eco: %s tapped on %s, estimate %.3f" $inst_name [$candidate getName] $estimate]
     }
+    lmd_eco_check_loops [lmap move $moves {lindex $move 0}]
     lmd_eco_route read_clock_eco_macros
     puts "read_clock_eco: [llength $moves] read clocks tapped again"
 
@@ -218,13 +235,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     remove_fillers
     global_route -start_incremental
     foreach pin $read_pins {
-        set inst_name [string map {\\ ""} [[$pin getInst] getName]]
-        set port [string index [[$pin getMTerm] getName] 0]
-        set capture_arrivals [lmd_capture_arrivals $inst_name $port mean]
-        set earliest [tcl::mathfunc::min {*}$capture_arrivals]
-        set latest [tcl::mathfunc::max {*}$capture_arrivals]
+        lassign [lmd_eco_leads $pin] inst_name earliest latest now
         set goal [expr {($earliest + $latest - $read_lead_min - $read_lead_max) / 2.0}]
-        set now [lmd_clock_arrival [sta::db_to_sta_pin $pin] mean]
         if {$earliest - $now >= $read_lead_min + $read_margin && $latest - $now <= $read_lead_max - $read_margin} continue
         set driver [lmd_net_driver [$pin getNet]]
         if {$driver eq "" || ![string match read_clock_buf_* [$driver getName]]} continue
@@ -255,12 +267,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lmd_extract read_clock_eco_check
     set outside 0
     foreach pin $read_pins {
-        set inst_name [string map {\\ ""} [[$pin getInst] getName]]
-        set port [string index [[$pin getMTerm] getName] 0]
-        set capture_arrivals [lmd_capture_arrivals $inst_name $port mean]
-        set now [lmd_clock_arrival [sta::db_to_sta_pin $pin] mean]
-        set low_lead [expr {[tcl::mathfunc::min {*}$capture_arrivals] - $now}]
-        set high_lead [expr {[tcl::mathfunc::max {*}$capture_arrivals] - $now}]
+        lassign [lmd_eco_leads $pin] inst_name earliest latest now
+        set low_lead [expr {$earliest - $now}]
+        set high_lead [expr {$latest - $now}]
         if {$low_lead < $read_lead_min || $high_lead > $read_lead_max} {
             incr outside
             puts [format "read_clock_eco: pass %d, %s leads %.3f to %.3f ns, outside" $pass $inst_name $low_lead $high_lead]

@@ -31,17 +31,8 @@ source $::env(FLOW_DIR)/clock_procs.tcl
 set tree_nets [lmd_free_tree_nets $block]
 puts "read_clocks: [llength $tree_nets] free tree nets"
 
-# Read clock pins of the macros: port B of the two-port macros, the only
-# port of the single-port ones
-set read_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm B_CLK]
-    if {$pin eq "NULL"} {
-        set pin [$inst findITerm A_CLK]
-    }
-    lappend read_pins $pin
-}
+# Read clock pins of the macros
+set read_pins [lmd_read_clock_pins $block]
 
 set moved 0
 set buffered 0
