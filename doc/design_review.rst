@@ -17,7 +17,11 @@ C5 come from a review of revision C's plan and limits against release
 Findings RC1 to RC4 come from a review of revision C's specification,
 clock plan and RTL patch by a reviewer who had no part in them, working
 from the statement of work, the plan and C's trial layouts 20c and 20d
-(run record 20). Every finding below was accepted and the plan changed,
+(run record 20). Findings P1 to P6 come from a review of revision C1's
+plan and draft limits by a reviewer new to the plan, working by reading
+only from the statement of work, the plan's sections on revisions C and C1,
+release 1.4's power study, C's closure records and C's RTL, before C1's
+limits were locked. Every finding below was accepted and the plan changed,
 except G6, whose fix is the reason given.
 The column Spec marks the findings whose fix is a rule of the specification
 or the interface specification, which the reference model follows.
@@ -435,3 +439,94 @@ is the project's own check, which CI runs on the placed layout.
        since its 131 selects start register paths.
      - no
      - * sign-off checks slack and clocks of ``lmd_c`` (run 21)
+   * - P1
+     - Gated by the swap, the whole configuration group misses
+       ``table_complete``, which sets on a table packet in blanking, so
+       ``frame_enabled`` stays 0 and no record is sent, and ``read_high``
+       stops following the table read, so rows 256 to 511 read the wrong
+       macro.
+     - serious
+     - Only the 110 registers of the active set, which load only at the
+       swap, hang from the swap's gate. ``table_complete``,
+       ``coverage_end`` and ``read_high`` stay free.
+     - yes
+     - * +test=config and +test=workload on C1's RTL and netlists
+         (sign-off check bench and gatesim of ``lmd_c1``, run 25)
+       * configuration proof of ``tests/formal/c1_gating.sh``, both reset
+         models
+       * fault run ``p1_active_gate``: counterexample on ``coverage_end``
+         and ``table_complete``
+   * - P2
+     - Gated by ``busy`` alone, the fetch engine misses a row taken from
+       idle (a frame's row 0, or a row after the scheduler waits), so
+       ``lane_x`` misses its ``start_x`` load on ``row_go`` and every
+       address of the row is wrong.
+     - serious
+     - The request gate's enable is ``busy``, ``row_go`` or the new
+       ``requests_pending``, which covers every request in the delay line.
+     - yes
+     - * +test=workload and +test=near_rows on C1's RTL and netlists (run
+         25)
+       * fetch proof of ``tests/formal/c1_gating.sh``, both reset models
+       * fault run ``p2_fetch_row_go``: counterexample on
+         ``u_engine.lane_x``
+   * - P3
+     - The testbench holds ``rst_n`` low from time zero with no falling
+       edge, so reset reaches a gated register only through its clock. With
+       the active set gated, ``frame_lines`` is 0 after the first
+       ``pix_sof``, the bootstrap's second beat is parsed as a packet and
+       every run fails. The output FIFO's kept words reset on ``srst_n``
+       at an edge, so gated they show a word from before reset on
+       ``pt_data`` with ``pt_valid`` low, where C shows 0.
+     - serious
+     - Every enable is ORed with its unit's reset, and C1 is compared with
+       C on every output bit in every cycle, valid or not.
+     - yes
+     - * +test=reset on C1's RTL and netlists (run 25), and the four-state
+         reset check of C1's RTL and netlist
+       * every proof of ``tests/formal/c1_gating.sh`` in the edge reset
+         model
+       * fault runs ``p3_active_reset`` (counterexample on the active set,
+         0 of 12 testbench runs pass) and ``p3_fifo_reset``
+         (counterexample on ``front_kept_wait``; the testbench was not run
+         on it)
+   * - P4
+     - A configuration that includes the draft limits could take the power
+       figure at the slow corner or over a window of idle cycles and meet
+       the goal with no gating, and C's bench read the testbench from the
+       patched copy, which a C1 patch could change.
+     - serious
+     - The locked limits fix the typical corner, the workload run, ``func``
+       and the window's length, and C1's configuration takes the locked
+       testbench files themselves.
+     - no
+     - * sign-off checks lock and goals of ``lmd_c1`` (run 25)
+   * - P5
+     - With P1, P6 and the threshold and extraction groups as corrected,
+       gating alone reaches about 53.5 mW, so the draft's 50 mW rested on
+       a tree item that broke the clock fanout limit of 8 and the 150 ps
+       clock-pin slew at typical.
+     - serious
+     - The goal is 52 mW, and the tree item keeps both limits: leaf
+       clusters of at most eight sinks over up to 120 um.
+     - no
+     - * sign-off checks power, goals, clocks and electrical of ``lmd_c1``
+         (run 25: 51.04 mW, clock-pin slew 58.4 ps, fanout at most 8)
+       * C1's power tables beside C's (run record 25)
+   * - P6
+     - ``beat_data_q`` loads the pixel input in every cycle, so its loads
+       are not of its own value. Gated by ``beat_valid`` alone,
+       ``lb_wr_data`` misses the line's last beat and word 479 is written
+       with word 478's data. Gated by ``pixel_write`` alone, the line's
+       first beat never reaches ``beat_data_q``.
+     - moderate
+     - ``beat_data_q`` is a group of the second kind under ``beat_valid``,
+       and ``lb_wr_data`` has its own gate under ``pixel_write``.
+     - yes
+     - * +test=workload on C1's RTL and netlists (last word of each line,
+         run 25)
+       * stream receiver proof of ``tests/formal/c1_gating.sh``, both
+         reset models
+       * fault runs ``p6_beat_valid`` (counterexample on ``lb_wr_data``,
+         5 of 12 testbench runs fail) and ``p6_pixel_write``
+         (counterexample on ``beat_data_q``)

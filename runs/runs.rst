@@ -392,3 +392,14 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 673,050, 673,598, 673,598, 688,044
+   * - 25
+     - Revision C1: C with 14 more clock gates and leaf clusters over
+       120 um, then its read clocks moved on the routed tree (sign-off;
+       attempt 1, the power tree on C's RTL, stopped at the clock tree)
+     - GDS
+     - +0.0118
+     - 0.00
+     - +0.0394
+     - not read
+     - 0
+     - 686,582

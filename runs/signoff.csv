@@ -57,16 +57,16 @@ lmd_c,synth_cells,27953
 lmd_c,timed_endpoints,26644
 lmd_c,wire_length_um,2.6479e+06
 lmd_c1,bench_row_cycles,129
-lmd_c1,cell_area_um2,686199
+lmd_c1,cell_area_um2,686582
 lmd_c1,core_area_um2,3.45394e+06
 lmd_c1,die_area_um2,3.62046e+06
 lmd_c1,excepted_endpoints,10
 lmd_c1,exceptions,7
-lmd_c1,hold_slack_ns,0.058712
+lmd_c1,hold_slack_ns,0.039396
 lmd_c1,max_delays_ns,6
 lmd_c1,period_ns,6.25
-lmd_c1,power_mw,51.0267
-lmd_c1,setup_slack_ns,0.009917
+lmd_c1,power_mw,51.0364
+lmd_c1,setup_slack_ns,0.011849
 lmd_c1,synth_cells,28119
 lmd_c1,timed_endpoints,26687
-lmd_c1,wire_length_um,2.56647e+06
+lmd_c1,wire_length_um,2.56864e+06
