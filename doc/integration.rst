@@ -14,12 +14,14 @@ Revisions A, B and B1 have the same outline, pins, macros, clock tree and
 scan chains. Revision B is revision A after a timing ECO (see `Revision
 B`_), and B1 is B after a metal-only ECO (see `Revision B1`_). Revision C,
 the 160 MHz grade, has B's outline and pins and its own cells, clock tree
-and views (see `Revision C`_). Release 1.1 laid revision A out again on a
+and views (see `Revision C`_). Revision C1 is C with more clock gating,
+drawing less power with the same ports (see `Revision C1`_). Release 1.1
+laid revision A out again on a
 new floorplan, which moved the pins of the west and south edges; see
 `Changes from release 1.0`_. Every figure of revision C is from the
 sign-off runs and project checks of release 1.3 (README, section Release
-1.3); A's, B's and B1's layouts are release 1.2's, and their figures are
-from those runs.
+1.3), and every figure of C1 from those of release 1.5; A's, B's and B1's
+layouts are release 1.2's, and their figures are from those runs.
 
 Ports
 =====
@@ -691,6 +693,58 @@ not a sign-off result, so budget your supply for the 65.3 mW. Time C with its ow
 registers are clocked later than the mean arrival by about 0.3 ns, inside
 sign-off's 0.5 ns, so that ``pt_ready`` and ``pt_data`` share the port's
 1.44 ns, and the Liberty arcs at those pins include it.
+
+Revision C1
+===========
+
+Revision C1 is revision C with more clock gating and a clock tree built
+for power. Every output bit is C's in every cycle after reset, so it takes
+C's place with no change to your interfaces, floorplan or pin routing: it
+has C's clock, port budgets, die, pins and macro positions. Its cells,
+clock tree, scan chains and views (``views/C1/``) are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision C
+     - Revision C1
+   * - Clock ``clk``, port budgets, pins
+     - 6.250 ns, as B
+     - the same
+   * - Mean clock arrival at the port registers, slow / typical / fast
+     - 1.416 / 0.895 / 0.601 ns
+     - 1.634 / 1.027 / 0.683 ns
+   * - Port register skew, slow corner
+     - 0.254 ns
+     - 0.257 ns
+   * - Worst setup slack, slow corner
+     - +0.032 ns
+     - +0.012 ns
+   * - Worst hold slack over 60 ps, fast corner
+     - +0.035 ns
+     - +0.039 ns
+   * - Worst transition, slow corner
+     - 0.727 ns
+     - 0.589 ns
+   * - Power, bench workload, typical corner
+     - 65.3 mW
+     - 51.0 mW
+   * - Power, a simulated 1080p frame, typical corner
+     - 33.9 mW
+     - 20.0 mW
+   * - Static IR drop inside the block
+     - 0.09%
+     - 0.09%
+
+C1's insertion delay is about 0.2 ns longer than C's, because its leaf
+buffers are fewer and drive more sinks each, so balance your clock to its
+own Liberty arcs rather than C's. Scan shift is as in C: every gate is open
+while ``scan_en`` is high. Budget your supply for the 51.0 mW of the
+workload. The frame figure is from a simulation of one frame on the routed
+netlist (``tests/power/README.rst``) and is lower because rows are fetched
+in fewer cycles.
 
 Changes from release 1.1
 ========================

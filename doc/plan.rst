@@ -961,7 +961,7 @@ Clock gates are ``lmd_clock_gate`` cells (sg13g2_slgcp_1) with ``SCE`` on
 ``scan_en``, one for each lane, one for the ridge filter, one for row setup
 and one for the pending configuration. Each gate is placed beside its
 registers, and the tree builder balances the gated branches against the free
-ones.
+ones. Revision C1 adds 14 more (see `Clock gating`_).
 
 Timing budgets
 ==============
