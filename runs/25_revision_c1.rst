@@ -244,6 +244,12 @@ Figures are from sign-off's run of each configuration and from
      - 0.254 ns
      - 0.257 ns
 
+C1 adds 166 synthesized cells (the 14 gates, the three new registers and
+their enable logic) but ends with 1,462 um2 less cell area than C, because
+its tree has 259 fewer buffers. Its hold buffers are 1.36% of the cell area
+(918 buffers, 9,306 um2), against 1.17% in C, since the read clocks moved
+later take hold from the macros' address pins.
+
 C1's tree is later than C's by about 0.25 ns, because its leaves are
 fewer and reach further, and the gated branches arrive within 0.08 ns of
 the free root's mean. The gates' enable duty on the workload, from

@@ -403,3 +403,14 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 686,582
+   * - 26
+     - Release 1.5: ``make signoff`` from a clean checkout of 0019d91, all
+       five revisions, then ``signoff run --release`` on each (sign-off; A,
+       B, B1, C, C1)
+     - GDS
+     - +0.583, +0.585, +0.585, +0.032, +0.012
+     - 0.00
+     - +0.068, +0.047, +0.042, +0.035, +0.039
+     - not read
+     - 0
+     - 673,050, 673,598, 673,598, 688,044, 686,582
