@@ -102,8 +102,9 @@ mutation figures above are the testbench's alone.
 
 CI (``.ci/run`` on a fresh clone of 0019d91 with an empty ``HOME`` and no
 other environment than ``PATH``, ``FLOW_HOME`` and ``PDK_ROOT``) passed in
-4 minutes 57 seconds, while the release build ran beside it. It now runs
-the lock, design and bench checks of C1 as well.
+4 minutes 57 seconds, while the release build ran beside it, and on
+24fd165, which records this release, in 4 minutes 30 seconds alone. It now
+runs the lock, design and bench checks of C1 as well.
 
 The lock check passed in each of the five sign-off runs. The mutant
 survivors are listed in ``signoff/pending`` and in the README, section
