@@ -244,6 +244,85 @@ Figures are from sign-off's run of each configuration and from
      - 0.254 ns
      - 0.257 ns
 
+The clock tree by branch, from the same runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Clock branch, sign-off mW (cells)
+     - C
+     - C1
+   * - root
+     - 14.59 (926)
+     - 10.07 (531)
+   * - SRAM read-clock buffers
+     - 0.10 (14)
+     - 0.11 (18)
+   * - ``u_config.u_active_gate``
+     - no such gate
+     - 0.00 (22)
+   * - ``u_config.u_pending_gate``
+     - 0.00 (33)
+     - 0.00 (20)
+   * - ``u_extract.u_held_gate``
+     - no such gate
+     - 0.10 (17)
+   * - ``u_extract.u_queue_gate``
+     - no such gate
+     - 0.01 (14)
+   * - ``u_extract.u_run_gate``
+     - no such gate
+     - 0.15 (17)
+   * - ``u_fetch.g_lane[0].u_lane.u_clock_gate``
+     - 0.19 (25)
+     - 0.13 (18)
+   * - ``u_fetch.g_lane[1].u_lane.u_clock_gate``
+     - 0.17 (27)
+     - 0.13 (18)
+   * - ``u_fetch.g_lane[2].u_lane.u_clock_gate``
+     - 0.18 (26)
+     - 0.13 (18)
+   * - ``u_fetch.g_lane[3].u_lane.u_clock_gate``
+     - 0.16 (23)
+     - 0.14 (19)
+   * - ``u_fetch.u_engine.u_request_gate``
+     - no such gate
+     - 0.43 (56)
+   * - ``u_fetch.u_line_buffer.u_window_gate``
+     - no such gate
+     - 0.30 (39)
+   * - ``u_out_fifo.u_front_gate``
+     - no such gate
+     - 0.01 (15)
+   * - ``u_out_fifo.u_second_gate``
+     - no such gate
+     - 0.00 (22)
+   * - ``u_ridge.u_clock_gate``
+     - 2.07 (312)
+     - 1.67 (212)
+   * - ``u_row_setup.u_setup_gate``
+     - 0.14 (108)
+     - 0.11 (74)
+   * - ``u_stream_rx.u_beat_gate``
+     - no such gate
+     - 0.06 (16)
+   * - ``u_stream_rx.u_shadow_gate``
+     - no such gate
+     - 0.00 (17)
+   * - ``u_stream_rx.u_write_gate``
+     - no such gate
+     - 0.03 (7)
+   * - ``u_threshold.u_compare_gate``
+     - no such gate
+     - 0.21 (30)
+   * - ``u_threshold.u_first_gate``
+     - no such gate
+     - 0.00 (13)
+   * - ``u_threshold.u_group_gate``
+     - no such gate
+     - 0.24 (41)
+
 C1 adds 166 synthesized cells (the 14 gates, the three new registers and
 their enable logic) but ends with 1,462 um2 less cell area than C, because
 its tree has 259 fewer buffers. Its hold buffers are 1.36% of the cell area
