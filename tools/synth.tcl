@@ -12,6 +12,9 @@ set macros {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
 }
+if {[info exists ::env(SRAM_MASTERS)] && $::env(SRAM_MASTERS) ne ""} {
+    set macros $::env(SRAM_MASTERS)
+}
 puts "synth: reading the slow corner libraries"
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $macros {

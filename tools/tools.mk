@@ -1,7 +1,8 @@
 # Tool commands and rules
 
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+# The macro cells of the revision being built; revision E names its own
+SRAM_MASTERS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 TOOLS_OUT := $(BUILD)/tools
@@ -31,7 +32,7 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/stats.txt &: $(RTL_FILES) $(SDC) tools/synth.tcl t
 	@tclsh tools/macro_wrappers.tcl $(SYNTH_DIR)/hierarchy.v $(TOP) $(SYNTH_DIR)/flatten.txt $(SRAM_MASTERS)
 	@echo "synth: gatesyn on $(words $(RTL_FILES)) files$(if $(RTL_DEFINES), with $(RTL_DEFINES)), log in $(SYNTH_DIR)/synth.log"
 	@{ TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" SDC=$(SDC) THREADS=$(THREADS) \
-	   SYNTH_DIR=$(SYNTH_DIR) SYNTH_FLATTEN=$(SYNTH_DIR)/flatten.txt gatesyn tools/synth.tcl 2>&1; \
+	   SYNTH_DIR=$(SYNTH_DIR) SYNTH_FLATTEN=$(SYNTH_DIR)/flatten.txt SRAM_MASTERS="$(SRAM_MASTERS)" gatesyn tools/synth.tcl 2>&1; \
 	   echo $$? > $(SYNTH_DIR)/status; } \
 	   | tee $(SYNTH_DIR)/synth.log | grep -E '^(synth:|ERROR|Note: \[FLOW-04)' || true
 	@test "$$(cat $(SYNTH_DIR)/status)" = 0
