@@ -17,7 +17,7 @@ export LMD_PIN_ORDER_DEF ?=
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 place-d cts-d groute-d layout-d project-checks-c1 project-checks-d project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 place-d cts-d groute-d layout-d sources-e project-checks-c1 project-checks-d project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -340,6 +340,16 @@ groute-d: layout-c1
 	$(D_MAKE) groute
 layout-d: layout-c1
 	$(D_MAKE) gds
+
+# Revision E: revision D with the row table in one 512 x 32 macro and the
+# background levels in one 512 x 64 macro, its patch applied after C's and
+# C1's, laid out in D's place with D's pins
+SRC_E := $(BUILD)/src_e
+SYNTH_E_DIR := $(BUILD)/synth_e
+E_RTL_FILES = $(addprefix $(SRC_E)/,$(RTL_FILES) $(E_NEW_FILES))
+E_NEW_FILES := rtl/lmd_sram_1p_512x32.sv rtl/lmd_sram_1p_512x64.sv
+sources-e: FORCE
+	@sh scripts/revision_sources.sh "eco/c.patch eco/c1.patch eco/e.patch" $(SRC_E) $(FROZEN_SOURCES) $(E_NEW_FILES)
 
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports

@@ -8,10 +8,12 @@ shift 2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Copy the frozen text
+# Copy the frozen text. A file that only a patch creates has none.
 for file in "$@"; do
     mkdir -p "$work/$(dirname "$file")"
-    cp "$file" "$work/$file"
+    if [ -e "$file" ]; then
+        cp "$file" "$work/$file"
+    fi
 done
 
 # Apply the revision's patches in order, refusing fuzz and rejects
@@ -30,6 +32,10 @@ done
 # stages behind it keep their dates
 changed=0
 for file in "$@"; do
+    if [ ! -e "$work/$file" ]; then
+        echo "sources: $file is neither frozen nor made by $patch_files" >&2
+        exit 1
+    fi
     mkdir -p "$out/$(dirname "$file")"
     if ! cmp -s "$work/$file" "$out/$file"; then
         cp "$work/$file" "$out/$file"
