@@ -479,3 +479,48 @@ in the same cycle or in an order that matters, and gives the outcome.
    * - ``rst_n`` falling against an offered record
      - The record is transferred whole at an edge or withdrawn at an edge, as
        in `Reset at the ports`_.
+
+Revision E
+----------
+
+In revision E the row table and the background levels are one single-port
+macro each, read over two cycles. A macro takes no access in the cycle after
+a read, and a request that falls there waits. The background port serves a
+skipped row's default write first, then a row's write-back, then a read.
+With ``d`` a skipped row's decision, ``e`` the cycle in which a row ends and
+``G`` a row's go, a default write lands in ``d`` + 2, a write-back in
+``e`` + 1 and a read in ``G`` unless one of the rows below applies. Every
+row's own write-back comes after its read, and no output differs from
+revision C1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome in revision E
+   * - Default write and write-back in one cycle
+     - The default write lands first and the write-back a cycle later, in
+       ``e`` + 2. The written levels stay unchanged until the end of
+       ``e`` + 11.
+   * - Default write and read
+     - Never within 27 cycles of each other, because a row is decided at
+       least 28 cycles away from any go, so a default write never waits.
+   * - Write-back and read in one cycle (the row before ends in ``G`` - 1)
+     - The write-back lands in ``G`` and the read in ``G`` + 1. The word is
+       captured at the end of ``G`` + 3, and the row's first group uses it
+       18, 25 or 39 cycles after ``G`` in shared, pair and single mode.
+   * - Write in the cycle after a read (the row before ends in ``G``)
+     - The write-back waits and lands in ``G`` + 2. The read's word is
+       captured at the end of ``G`` + 2 as usual.
+   * - Writes pending at ``pix_sof`` (beat in ``S``)
+     - They land in ``S`` + 1 and ``S`` + 2, with the ended frame's
+       ``bg_default`` and levels. A read requested in ``S`` + 1 is
+       cancelled, or served there and never used, and the new frame's first read is in ``S`` + 32 at the
+       earliest.
+   * - Row-table write against a read or the cycle after it
+     - Never, for the reasons given above. Row setup reads the entry in its
+       turn ``T``, one cycle earlier than in C1, the frame's first turn is
+       ``S`` + 3 and the last write lands in ``S``.
+   * - Two row-table reads
+     - At least 28 cycles apart. The entry is held from ``T`` + 3 on.

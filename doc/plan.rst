@@ -2049,6 +2049,820 @@ a bank, 2,415 edges over the adjusted capacity and -3.53 ns, because each
 lane reads the fourth pair from the north edge, so the column is chosen.
 Rotated banks were not laid out.
 
+Revision E
+==========
+
+Revision E is revision D with other memories. The row table is one
+RM_IHPSG13_1P_512x32 macro instead of two RM_IHPSG13_1P_256x32, and the
+background levels are one RM_IHPSG13_1P_512x64 instead of two
+RM_IHPSG13_1P_256x64. E keeps C1's function, so every output bit
+(``pt_valid``, ``pt_data`` and ``scan_out``) is C1's in every cycle after
+reset, whether a record is offered or not, and the locked testbench judges
+E as it judges C1. It takes D's slot with D's pins and pin order. Its RTL is
+C1's with ``eco/e.patch`` applied after ``eco/c.patch`` and
+``eco/c1.patch`` (``make sources-e``). The patch adds a wrapper for each new
+macro (``lmd_sram_1p_512x32``, ``lmd_sram_1p_512x64``) and changes the
+configuration, row setup and threshold units only.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 7 22 16 23 20
+
+   * - Use
+     - Count
+     - Kit cell
+     - Size (um)
+     - Split
+     - Port use
+   * - Line buffer
+     - 8
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - banks 0 to 3 even rows, 4 to 7 odd rows, word ``w`` in bank
+       ``w`` mod 4
+     - A writes, B reads in every fetch cycle
+   * - Output FIFO
+     - 2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - low and high 32 bits of a record
+     - A writes, B reads
+   * - Row table
+     - 1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - entry ``i`` at address ``i``
+     - written in blanking, read once per row setup over two cycles
+   * - Background
+     - 1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - row ``i`` at address ``i``, segment ``k`` in bits [8k+7:8k]
+     - one read per processed row over two cycles, one write per
+       processed or skipped row
+
+The 12 macros take 962,666 + 79,720 + 150,102 = 1,192,488 um2, against
+1,248,004 um2 for D's 14. The wrappers tie the BIST inputs inactive and
+``A_DLY`` high and hold the bit masks at all ones, as the 256-deep wrappers
+do. ``A_REN`` is ``en`` and not ``we``, so a write leaves ``A_DOUT`` as the
+last read left it.
+
+Two-cycle reads
+---------------
+
+The kit's slow Liberty (corner ``slow_1p08V_125C``, 1.08 V and 125 C) gives
+these delays from ``A_CLK`` to ``A_DOUT`` over its whole table of clock slew
+and load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Clock to read data (ns)
+     - Use
+   * - RM_IHPSG13_1P_512x32
+     - 6.27 to 6.69
+     - row table in E
+   * - RM_IHPSG13_1P_512x64
+     - 6.31 to 6.73
+     - background in E
+   * - RM_IHPSG13_1P_256x32
+     - 5.02 to 5.44
+     - row table in A to D
+   * - RM_IHPSG13_1P_256x64
+     - 5.04 to 5.46
+     - background in A to D
+
+A one-cycle read would leave 6.25 - 0.2 - 6.73 x 1.05 - 0.44 = -1.46 ns
+before the wire at the table's worst, and about -1.2 ns at this layout's
+clock slew and load (6.45 to 6.51 ns), so the macro's clock would have to
+run more than 1.2 ns ahead of its capture registers. The enables (``A_MEN`` and ``A_WEN`` need up
+to 0.97 ns of setup) would lose that time on their one-cycle paths from the
+request registers, which leaves too little at 6.25 ns. Both macros are
+therefore read over two cycles. The capture register loads at the second
+edge after the edge that samples the read, and the macro is not accessed at
+the edge between, so ``A_DOUT`` holds. Over two cycles the read keeps
+12.5 - 0.2 - 7.07 - 0.44 = 4.79 ns for the wire and the clock skew. Hold is
+checked at the launch edge as on any one-cycle path, against at least
+2.30 ns from clock to read data at the fast corner (``fast_1p32V_m55C``).
+The two macros' clocks need no lead over their capture registers, and every
+input pin of theirs is a one-cycle path.
+
+The constraints set a multicycle of 2 for setup and 1 for hold on exactly
+these paths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - From (clock pin)
+     - Through
+     - To
+   * - ``u_config/u_table/u_macro/A_CLK``
+     - ``u_config/u_table/u_macro/A_DOUT[20:0]``
+     - ``u_row_setup/entry_q[20:0]``
+   * - ``u_threshold/u_level/u_macro/A_CLK``
+     - ``u_threshold/u_level/u_macro/A_DOUT[63:0]``
+     - ``u_threshold/stored_word[63:0]``
+
+Nothing but the capture registers and their load enables sits on the read
+data. ``entry_q`` is clocked by row setup's gated clock (``setup_clk``) and
+loads under ``entry_due``. ``stored_word`` has a clock gate of its own,
+opened by ``capture_due``, and keeps that condition in its RTL. Bits
+[31:21] of the row-table word are not used. The exception rests on these
+assertions, which every simulation checks and a proof covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 47 35
+
+   * - Unit
+     - Assertion
+     - Meaning
+   * - ``lmd_config``
+     - ``tbl_rd_en |=> !table_en``
+     - the row table is not accessed in the cycle after a read
+   * - ``lmd_config``
+     - ``!(tbl_wr_en && tbl_rd_en)``
+     - no write meets a read
+   * - ``lmd_row_setup``
+     - ``(entry_due && setup_active) |-> $past(tbl_rd_en, 2)``
+     - ``entry_q`` loads only at the second edge after a read
+   * - ``lmd_row_setup``
+     - ``!(table_read_q && tbl_rd_en)``
+     - no read in the cycle after a read
+   * - ``lmd_row_setup``
+     - ``!(entry_due && setup_active) || (age == 1)``
+     - the entry is loaded at age 1, as in C1
+   * - ``lmd_threshold``
+     - ``!(read_issued && memory_enable)``
+     - the background macro is not accessed in the cycle after a read
+   * - ``lmd_threshold``
+     - ``capture_due == $past(memory_enable && !memory_write, 2)``
+     - ``stored_word`` loads exactly at the second edge after each read
+   * - ``lmd_threshold``
+     - ``!(rg_valid && rg_first && bg_valid && (read_request ||
+       read_issued || capture_due))``
+     - the row's word is captured before its first group
+
+``table_read_q`` and ``entry_due`` hold ``tbl_rd_en`` delayed by one and
+two cycles, and ``read_issued`` and ``capture_due`` hold the background
+read delayed by one and two cycles. The properties with ``$past`` are
+concurrent assertions with ``disable iff (!rst_n)``, and the others are
+immediate assertions in the units' clocked blocks.
+
+Row-table read
+--------------
+
+The row table is addressed by the whole 9-bit index. A write takes the
+port in its cycle, and a read otherwise. Row setup issues the read one cycle
+earlier than in C1, in the cycle in which it takes the row (its turn), so
+that the entry reaches ``entry_q`` at the same edge as in C1 and every later
+step keeps C1's cycle. The turn is the cycle in which row setup is idle,
+``row_go`` is low, no ``pix_sof`` is taken and the fetch engine has 28
+fetches or fewer left (``launch`` in ``lmd_row_setup``). Age counts from the
+cycle after the read, so the ages of the schedule in `Row scheduling`_ are
+C1's, and the cycles after the read are one more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cycle after the read
+     - Age
+     - Step
+   * - 0
+     - 
+     - table read (``tbl_rd_en``), setup starts
+   * - 1
+     - 0
+     - no access, read data settling
+   * - 2
+     - 1
+     - ``entry_due``, ``entry_q`` loads at the end of the cycle
+   * - 3, 4
+     - 2, 3
+     - leading one of ``Z``, then ``M`` and the seed
+   * - 5, 9
+     - 4, 8
+     - first Newton step
+   * - 13, 17
+     - 12, 16
+     - second Newton step
+   * - 21, 22
+     - 20, 21
+     - ``P`` and ``Q`` issued
+   * - 25, 26
+     - 24, 25
+     - row position, then ``s16`` and ``step`` registered
+   * - 27
+     - 26
+     - checks, go decided
+   * - 28
+     - 27
+     - ``row_go``
+   * - 29
+     - 28
+     - first fetch address
+
+The first fetch address follows the read by 29 cycles, 3 inside the
+32-cycle limit. A row that finds line ``y`` + 1 incomplete waits and is
+read again in the turn after the line completes, one cycle earlier than in
+C1, so its entry too is captured at age 1. The hold for a busy fetch engine
+now ends at age 29 instead of 30 (``AGE_LAST_HOLD``), so that even a row
+held to its last cycle would issue its first fetch address 32 cycles after
+its read. The hold is never entered, as in C1, because the engine always
+has one fetch or none left at the decision, so no output changes.
+
+The port never takes a write in a read's cycle or in the cycle after it.
+Row-table packets pass their header only while ``rows_done`` is set, and
+row setup takes rows only while it is clear. It is cleared only at an
+enabled frame's ``pix_sof``, which ends any packet. The write of the last
+payload beat before a ``pix_sof`` beat in cycle ``S`` lands in cycle ``S``
+at the latest, and the frame's first read is in ``S`` + 3 at the earliest.
+Reads are at least 28 cycles apart.
+
+Background levels
+-----------------
+
+The threshold unit keeps C1's three request registers and serves them on
+one port. Row ``i``'s word is at address ``i``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Register
+     - Set or loaded
+     - Cleared
+   * - ``skip_request``, ``skip_row``
+     - at ``row_skip`` in an enabled frame, with ``skip_index``
+     - when served
+   * - ``update_request``
+     - at ``row_end`` (the row's end leaves the extraction queue)
+     - when served
+   * - ``update_row``, ``update_level``
+     - at the row's last group and at each segment's last group in the
+       threshold unit's first stage
+     - 
+   * - ``read_request``, ``read_row``
+     - at ``row_go`` while ``bg_valid`` is set, with ``row_index``
+     - when served, or at a cancel (``pix_sof`` or line ``y`` + 4)
+   * - ``read_issued``
+     - in the cycle after a read
+     - 
+   * - ``capture_due``
+     - in the second cycle after a read
+     - 
+   * - ``stored_word``
+     - at the end of a ``capture_due`` cycle, from ``A_DOUT``
+     - 
+   * - ``row_word``
+     - from ``stored_word`` at the row's first valid group
+     - 
+
+In each cycle the macro takes the first of these that applies:
+
+1. In the cycle after a read, nothing. A request waits.
+2. A skipped row's write of ``bg_default`` in all eight segments at
+   ``skip_row``.
+3. A processed row's write of ``update_level`` at ``update_row``.
+4. The read of ``read_row``.
+
+A write is committed when it is requested, so a ``pix_sof`` does not stop
+it. The first group of a row compares against segment 0 of
+``stored_word``, loads the whole word into ``row_word``, and the later
+groups take their segment from ``row_word``. While the frame's sampled
+``bg_valid`` is 0 the unit compares against ``bg_default``, reads nothing
+and never loads ``stored_word``.
+
+The unit relies on these input assumptions, which the pipeline gives and a
+proof takes as given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Assumption
+     - Source
+   * - ``row_skip`` at most once in 28 cycles
+     - row setup decides a row at age 26, and the next row's read comes at
+       the earliest in the cycle after the decision
+   * - no ``row_skip`` within 27 cycles of a ``row_go``, before or after
+     - a row decided after a skip goes 28 cycles after the ``row_skip`` at
+       the earliest, and the setup after a go starts only when the fetch
+       engine has 28 fetches left, or in the cycle after a cut
+   * - one ``row_end`` and at most one read request per processed row
+     - extraction ends every processed row once, and ``row_go`` comes once
+       per row
+   * - ``row_go`` at least 128, 256 or 512 cycles after the previous one
+       (shared, pair and single mode of the previous row), or at least 30
+       cycles after it when line ``y`` + 4 cut that row
+     - the fetch engine's count, and the turn in the cycle after a cut
+   * - the row's first group at the threshold unit 19, 26 or 40 cycles
+       after its ``row_go``
+     - the fetch engine, interpolation and ridge filter latencies
+   * - ``update_level`` loads no earlier than 11 cycles after a
+       ``row_end``
+     - a row ends 4 or 5 cycles after its last group leaves the threshold
+       unit's first stage, and the next row's sixteenth group, the first
+       to load ``update_level``, passes that stage at least 16 cycles
+       after it
+   * - a ``row_end`` is never in the cycle of a cancel
+     - extraction suppresses it
+
+It follows that a skipped row's write is served in the cycle after its
+``row_skip``, because no read is within 27 cycles of it. A row's update is
+served in the cycle after its ``row_end``, or one cycle later behind a skip
+write or in the idle cycle after a read, while ``update_level`` still holds
+the row's sums. A read is served in the cycle after ``row_go``, one cycle
+later behind an update, and at most two cycles later behind a skip and an
+update (the assumptions exclude that case). The word is captured at the end of
+``row_go`` + 5 at the latest and is used at ``row_go`` + 19 at the
+earliest. The next read comes 129 cycles after ``row_go`` at the earliest,
+or 31 cycles after it when the row was cut and never reaches its first
+group. No request therefore waits past two cycles, and no captured word is
+overwritten before its row's first group.
+
+In the tables, ``g`` is the cycle of ``row_go``, one cycle before the row's
+first fetch. Row after row, in shared mode with the rows of one source pair
+back to back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cycle
+     - Event
+     - Macro
+   * - ``g``
+     - ``row_go`` of row ``r``
+     - 
+   * - ``g`` + 1
+     - ``read_request``
+     - read of ``r``
+   * - ``g`` + 2
+     - ``read_issued``
+     - idle
+   * - ``g`` + 3
+     - ``capture_due``
+     - ``stored_word`` loads at the end
+   * - ``g`` + 19
+     - row ``r``'s first group (``g`` + 26 in pair and ``g`` + 40 in
+       single mode)
+     - 
+   * - ``g`` + 23
+     - ``row_end`` of row ``r`` - 1
+     - 
+   * - ``g`` + 24
+     - ``update_request``
+     - write of ``r`` - 1
+   * - ``g`` + 128
+     - ``row_go`` of row ``r`` + 1 at the earliest
+     - 
+
+The row after one or more skipped rows. The skipped rows' writes fall in
+the cycles after their ``row_skip``, 28 cycles apart or more and at least
+27 cycles before ``g``. The row's read can then meet the previous processed
+row's update, whatever the parity of either row, when that row ends in
+``g``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cycle
+     - Event
+     - Macro
+   * - ``g``
+     - ``row_go`` of row ``r``, ``row_end`` of the last processed row ``p``
+     - 
+   * - ``g`` + 1
+     - ``update_request``, ``read_request``
+     - write of ``p``
+   * - ``g`` + 2
+     - ``read_request``
+     - read of ``r``
+   * - ``g`` + 3
+     - ``read_issued``
+     - idle
+   * - ``g`` + 4
+     - ``capture_due``
+     - ``stored_word`` loads at the end
+   * - ``g`` + 19
+     - row ``r``'s first group
+     - 
+
+When row ``p`` ends in ``g`` + 1 instead, its update falls in the idle
+cycle and is written in ``g`` + 3. C1 read row ``r`` in ``g`` + 1 when
+``p`` and ``r`` had different parities, a difference that no output shows.
+
+A skip beside a row end, with ``row_skip`` of row ``k`` and ``row_end`` of
+row ``p`` both in cycle ``s``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cycle
+     - Event
+     - Macro
+   * - ``s``
+     - ``row_skip`` of ``k``, ``row_end`` of ``p``
+     - 
+   * - ``s`` + 1
+     - ``skip_request``, ``update_request``
+     - write of ``bg_default`` at ``k``
+   * - ``s`` + 2
+     - ``update_request``
+     - write of ``p``
+   * - ``s`` + 11
+     - the next row's first load of ``update_level`` at the earliest
+     - 
+
+``pix_sof`` with writes pending, with the ``pix_sof`` beat in cycle ``S``
+and the cancel (``frame_sof``) in ``X`` = ``S`` + 1. A ``row_skip`` and a
+``row_end`` in ``X`` - 1 both request in ``X``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Cycle
+     - Event
+     - Macro
+   * - ``X``
+     - ``frame_sof``, ``skip_request``, ``update_request``
+     - write of ``bg_default`` (the ended frame's) at the skipped row
+   * - ``X`` + 1
+     - ``update_request``
+     - write of the ended row
+   * - ``X`` + 30
+     - ``row_go`` of the new frame's row 0 at the earliest
+     - 
+   * - ``X`` + 31
+     - ``read_request``
+     - read of row 0
+
+A row whose ``row_go`` is in ``X`` - 1 is cancelled in ``X``, and so is its
+read request at the end of ``X``. The read is served in ``X`` only when no
+write is pending, and its word, captured in ``X`` + 2, is never used. The
+writes use the ended frame's ``bg_default`` and ``update_level``, as in
+C1.
+
+The frame that sets ``bg_valid`` writes all 512 words and reads none. At
+its closing ``pix_sof`` the count includes the requests of cycle ``X``, and
+the writes still pending are served in ``X`` and ``X`` + 1 as above, so
+they land 30 cycles or more before the next frame's first read in
+``X`` + 31.
+
+Reset in mid-row clears every request, ``read_issued``, ``capture_due``,
+``stored_word`` and ``bg_valid`` asynchronously. A write that was not yet
+served is lost, as in C1, a read in flight is never captured, and the
+macro keeps its contents. Nothing is read until an enabled frame has
+written all 512 words again.
+
+A request in the first cycle after reset finds nothing pending and
+``read_issued`` low, so it is served in the cycle after it. The earliest
+requests after reset are a skip write about 30 cycles after the first
+``pix_sof`` and, for the row table, the read of row 0 in ``S`` + 3.
+
+A temporary monitor on E's RTL measured these spacings in the locked
+testbench's twelve runs. Every read was served in the cycle after
+``row_go`` and no write waited. The first groups came exactly 19, 26 and
+40 cycles after ``row_go``, and ``update_level`` loaded 11 cycles after a
+``row_end`` at the earliest. The closest ``row_skip`` and
+``row_end`` were 4 cycles apart and the closest ``row_end`` and ``row_go``
+23 cycles, so the runs never bring two requests into one cycle. The orders
+above therefore rest on the proof of the units against C1's, not on the
+testbench.
+
+Floorplan
+---------
+
+E takes D's die, core, rows and pins exactly: the floorplan stage reads the
+outline and every pin's layer, place and size from D's routed DEF
+(``LMD_OUTLINE_DEF``), as C did from B's, and the locked limits hold them
+with ``[frozen]``. ``make place-e`` and ``make layout-e`` lay E out with the
+same stage scripts as D, given ``LMD_REVISION=E`` for the constraints,
+``LMD_RULES=E`` for E's own rules below, and the arrangement
+``slot_north`` (``LMD_FLOORPLAN``).
+
+The 12 macros take 1,192,488 um2 and C1's cells about 563,000 um2, so the
+rows are filled to about 68.2% at the floorplan, against D's 70.4%. The
+line buffer keeps D's column of four facing pairs against the west edge
+with its 40.13 um channels, and the output FIFO pair keeps the south-east
+corner with its 100 um channel at the point port. The two new macros are
+placed as follows:
+
+* The background macro stands in the north-east corner, 10 um from the
+  north and east edges of the core, in R0 with its pins down toward the
+  threshold's logic.
+* The row-table macro stands on the FIFO pair at the east edge, two halos
+  (8 um) above it, in MX with its pins up toward the row setup.
+
+Every macro touches another only by its halo, so no street between two
+macros holds rows, and every strip of rows narrower than 20 um between a
+macro and the core edge is covered by a placement blockage, because such a
+strip opens to the rest of the core only at its ends (design review, D5).
+The floorplan study (run record 30) laid out this arrangement and
+``slot_east``, with the row table on the north edge against the column and
+the background on the FIFO pair, to global route with E's netlist. In
+``slot_east`` the row table covers the east end of the fourth line-buffer
+channel, so the write data of bank 7 and the read bus of banks 6 and 7 run
+round it: 233 connections crossed a macro against 21, 263 global-routing
+edges were over the adjusted capacity against 43, and setup was -1.28 ns
+against +0.03 ns at the slow corner, on the path from the stream
+receiver's write data to bank 7's ``A_DIN``.
+
+The 60 um past each line-buffer channel's east end is a pocket of its
+own. The capture registers' fan-out, the read-address registers and, at
+the two pixel channels, the stream receiver's registers gather there, and
+the spare cluster that D holds 30 um past each end stood in it too. In E's
+first placement these pockets were 71% to 91% full. E therefore holds each
+channel's spare cluster 100 um past the end, and covers each pocket with a
+placement blockage of 30% density, which the placement stage lifts after
+global placement, because the detailed placer takes such a blockage as a
+full one. With 50% the lower pixel channel's pocket still came to 71%.
+
+E's two-cycle capture registers (``entry_q`` and ``stored_word``) are not
+fixed beside their macro's pins, as C's one-cycle capture registers are,
+but placed where their loads pull them. Their read has about 4.8 ns to
+spare, while the paths from them to the row setup's datapath and to the
+threshold's first-group compare are one-cycle paths.
+
+Macros, Metal1 keep-off rings (0.3 um, as in D), halos, channel fences,
+the supply grid with Metal5 over every macro, the channel-end buffers and
+the other spares follow D's rules without change.
+
+Clock tree
+----------
+
+E builds D's tree for power (clusters of eight within 120 um, fanout 8,
+0.15 ns skew target) and keeps the ``pt_ready`` tree and the head registers'
+later clock at the east pins. Two things are new.
+
+The ten two-port macros are read in one cycle, and each read clock must sit
+0.15 to 0.40 ns ahead of its capture registers at the slow corner, as in
+D. D's tree spread one bank's 32 capture registers over up to 22 leaves
+shared with other cells, so that they arrived up to 0.28 ns apart on the
+routed tree, more than the window's 0.25 ns. E's tree stage therefore
+gives each two-port macro's capture registers a capture group: the
+registers are cut into four leaves of eight along their row, each leaf
+buffer (``sg13g2_buf_4``) stands at the middle of its eight registers, and
+one root buffer (``sg13g2_buf_16``) at the middle of the four leaves
+drives them, so that the 32 registers arrive within a few picoseconds of
+each other. The root takes its input from the tree net that brings the
+registers back to the mean arrival that the tree gave them, so that paths
+into and out of the registers keep the tree's balance. It looks within
+400 um of the root and then 800 um, and the stage fails if the group's
+registers land more than 0.15 ns, the tree's skew target, from that mean. The macro's
+``B_CLK`` then hangs on the group's root net, which puts it ahead of its
+registers by the leaf buffer and its wire, or on the net that feeds the
+root, one buffer earlier, whichever comes nearer the window's middle
+(0.275 ns). The stage fails if neither is inside the window.
+
+The post-route stage of D keeps its stop rule (at most three passes, and a
+failure when a pass changes nothing while a lead is still outside the
+window), without D's own rules, which stay switched on by D's slot alone.
+A macro on its capture group has no read-clock buffer of its own for the
+stage to move, so for it the stage is a check: a lead near an edge of the
+window stays as it is while it is inside, and a lead outside fails the flow
+after the passes.
+
+The two single-port macros are read in two cycles, so their read data have
+two periods less the clock-to-data time (at most 6.73 ns with the 5%
+derate, 7.07 ns), the capture register's setup and the uncertainty:
+about 5 ns to spare, which no lead changes much. Their inputs are
+one-cycle paths from registers, with input setup of up to 0.97 ns at the
+slow corner. Their input hold at the slow corner reaches 1.22 ns on
+``A_DIN`` and 1.38 ns on ``A_ADDR`` at the corners of the kit's tables,
+and 0.96 to 1.06 ns and 0.85 to 0.94 ns at the slews of this layout, and
+it grows with a late macro clock. Both therefore want the macro's clock
+where the clocks of the registers that launch its inputs are, so these
+macros stay ordinary sinks of the tree, and the skew check holds those
+registers within the tree's skew target, 0.15 ns either way, of the
+macro's clock at the slow corner. The hold buffers that the inputs still
+need count in the hold-buffer share.
+
+Floorplan check
+---------------
+
+``scripts/floorplan_check.py`` holds E's layouts to E's thresholds when you
+give it ``--revision E``, and ``scripts/scan_enable_leaves.py`` holds E's
+scan-enable tree to the leaf rule of `Placement`_:
+
+.. code-block:: text
+
+   openroad -exit -no_splash -python scripts/floorplan_check.py build/flow_e/2_floorplan.def floorplan --revision E
+   openroad -exit -no_splash -python scripts/floorplan_check.py build/flow_e/4_place.def placed --revision E
+   openroad -exit -no_splash -python scripts/scan_enable_leaves.py build/flow_e/4_place.def
+   openroad -exit -no_splash -python scripts/scan_enable_leaves.py build/flow_e/8_final.def
+
+The check keeps D's thresholds for outline, channels, keep-outs, pin sides,
+pin windows, scan and layers, because E keeps D's slot, column and pins.
+With ``--revision D`` or an earlier revision its output is the same as
+before E, line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Check
+     - Threshold for E
+     - Derivation
+   * - Outline
+     - 3:2, exactly 2,018.88 x 1,345.68 um
+     - D's slot
+   * - Utilization at the floorplan
+     - 68.2% +/- 1.5 points
+     - (563,380 + 1,192,488) / 2,572,761, with A's tolerance
+   * - Macros
+     - 12, fixed, inside the core, R0 or MX only: ten
+       RM_IHPSG13_2P_256x32, one RM_IHPSG13_1P_512x32 and one
+       RM_IHPSG13_1P_512x64, each line-buffer pair with its lower bank MX
+       and its upper bank R0
+     - E's memories
+   * - Line-buffer channels
+     - 39.90 to 40.14 um, each open east
+     - as in D, and see below
+   * - Streets
+     - none with rows that opens on one side only
+     - see below
+   * - Regions and pockets, after placement
+     - each under 60% of its own rows
+     - see below
+   * - Scan-enable leaves, after placement and at the end
+     - every leaf within 150 um, and no leaf that mixes a channel with
+       another zone
+     - see below
+   * - Pin windows
+     - each pin inside the window of its cluster
+     - D's pins and windows
+
+E's macros take 10 x 702.83 x 136.97 + 416.64 x 191.34 + 784.48 x 191.34 =
+1,192,488 um2, 55,516 um2 less than D's. With C1's 563,380 um2 of cells
+the rows are filled to 68.2% at the floorplan, which the check measures
+on both arrangements laid out with C1's cells and E's macros. The real figure depends on
+E's netlist, whose wrappers and read timing change the cell area a little,
+and the tolerance of 1.5 points covers about 38,000 um2 either way.
+
+Streets
+~~~~~~~
+
+A street is a gap up to 100 um wide between two facing macro edges that
+are more than two halos apart, or between a macro edge and the core edge
+more than one halo away, with no other macro in it. The channel between
+the two banks of a facing pair is not a street, since its cells serve the
+pins that face it. A gap wider than 100 um, the widest channel that the
+floorplan gives a pair (the FIFO's), is part of the open area.
+
+A street holds rows when at least 37.8 um2 of its rows (one row, 10 um
+long) are free of placement blockages. Such a street must open into rows
+at both ends. An end is open when, past it and over the street's width,
+at least half of a rectangle as deep as the street is wide is free rows.
+A street that opens on one side only fills with cells whose loads lie on
+the far side of a macro, so their connections run across it (design
+review, D5). E's floorplan blocks every strip of rows between a macro and
+the core edge that is narrower than 20 um, and its macros touch only by
+their halos, so E has no street with rows.
+
+Each line-buffer channel must also open east. The 60 um past the column's
+east edge, over the channel's height, must be at least half free rows,
+because the channel's 145 to 181 nets and its end buffers leave through
+that end. 60 um is the reach within which the placement stage keeps the
+repeaters of the channel-end buffers outside the fence.
+
+Regions and pockets
+~~~~~~~~~~~~~~~~~~~
+
+Every region and pocket must stay under 60% at the first placement,
+measured as the cell area inside it over the area of its own free rows
+(rows less blockages, fences counted only for their own channel). The box
+counts for nothing, so halos, blocked strips and macros do not dilute the
+figure (design review, D7). The check measures:
+
+* two regions east of the column, split at the lower edge of the macro on
+  the north edge: the open area below it, and the north band,
+* each line-buffer channel over its fenced rows,
+* the 60 um past each channel's east end,
+* the FIFO channel, and the channel of any other facing pair,
+* every street that holds rows.
+
+At the floorplan stage the check reports these figures only.
+
+Scan-enable leaves
+~~~~~~~~~~~~~~~~~~
+
+A leaf is every buffer reachable from ``scan_en`` through buffers that
+drives a load other than a buffer, such as a flop's ``SCE`` pin or a clock
+gate's. The longer side of the box around the leaf and its loads must be
+150 um at most, and its loads must lie in one zone: one line-buffer channel
+(its fence, with 6 um of reach over the banks' pin edges) or the open area.
+The script reads the DEF of any stage. It is run on the placed and on the
+final layout, because the clock tree stage moves clock gates.
+
+D's tree met the rule when it was built and lost it afterwards. The tree
+is grouped on the first placement, which ignores timing, and the
+timing-driven placement then moves the flops towards their logic, so a
+leaf's eight loads spread over up to 563 um. The tree's buffers and nets
+are kept from the repairs, so nothing groups them again. The zones are
+taken by place on the first placement, where cells at a fence's east end
+stand astride its edge and are legalized to either side, so six leaves
+mix a channel with the open area. The clock tree stage then moves clock
+gates by up to 540 um. On D's placed layout the script counts 37 leaves
+over 150 um and 6 that mix zones (42 leaves, with one in both), and on
+D's final layout 40 and 6 (45).
+
+E's placement stage therefore builds the scan-enable tree again after the
+setup repair, from all the ``scan_en`` loads, with the buffers of the first
+tree, the port buffer, synthesis's own buffers and the repairs' taken out,
+and the clock tree stage does it once more after the tree is built. The
+zones come from the fence that holds each cell. The leaves are grouped
+within 120 um, because the stages after the clock tree moved flops by up
+to 22 um in D. The root stands beside the ``scan_en`` pin, where the
+timing-driven placement had put the first tree's root, so that the port
+drives one short wire and the repairs add no buffer before the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layout
+     - Leaves
+     - Longest (um)
+     - Against the rule
+   * - D, placed
+     - 689
+     - 562.8
+     - 42
+   * - D, final
+     - 692
+     - 567.0
+     - 45
+   * - C1, final
+     - 701
+     - 374.1
+     - 45
+   * - D's floorplan with E's rules, placed
+     - 686
+     - 117.9
+     - 0
+   * - D's floorplan with E's rules, after the clock tree
+     - 682
+     - 121.9
+     - 0
+
+Without the second build the same placement leaves 9 leaves of up to
+404.2 um after the clock tree, which is why the clock tree stage builds
+the tree again. The placed trial reaches -0.17 ns worst setup and -6.73 ns total against
+D's -0.35 ns and -6.77 ns, at 1,890,922 um2 of design area against
+1,891,833 um2. After the clock tree it reaches -0.37 ns and -4.38 ns,
+against -0.44 ns and -5.53 ns for the same placement without the second
+build, so the second build costs no setup.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each rule was run once on an input that breaks it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Rule
+     - Input
+     - Report
+   * - Streets
+     - D's placed layout with ``--revision E``
+     - ``FAIL street between u_out_fifo.u_low.u_macro and
+       u_threshold.g_memory[0].u_level.u_macro, 40.00 um wide at 1286.00
+       to 1988.74 x 410.62 to 442.62 um, opens on one side only and holds
+       21250 um2 of rows``, and the same for the north end of the street
+       west of the row table (3,712 um2)
+   * - Channel ends
+     - E's floorplan ``slot_east`` on C1's cells
+     - ``FAIL line-buffer channel 3 at 1135.86 to 1175.99 um has 116 um2
+       of rows in the 60 um past its east end, less than half``
+   * - Pockets
+     - D's placed layout with ``--revision E``
+     - ``FAIL channel of u_threshold.g_memory[0].u_level.u_macro and
+       u_threshold.g_memory[1].u_level.u_macro: 64.1% of its 53365 um2 of
+       rows``, and the east ends of the four line-buffer channels at
+       80.1% to 87.4%
+   * - Macros
+     - D's placed layout with ``--revision E``
+     - ``FAIL macros {...}, expected {...}`` (four 256-deep single-port
+       macros instead of E's two)
+   * - Scan-enable leaves
+     - D's placed and final layouts
+     - ``FAIL 42 scan-enable leaves against the leaf rule`` and ``FAIL 45
+       ...``
+
 Results
 =======
 
