@@ -6,6 +6,8 @@ set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -25,6 +27,11 @@ set lead_budget 0.4
 set read_lead_min 0.15
 set read_lead_max 0.40
 
+# Revision E reads its two single-port macros in two cycles. Their clock
+# pins sit in the tree with the registers, within the tree's 0.15 ns skew
+# of the registers that launch their inputs at the slow corner.
+set two_cycle_offset 0.15
+
 proc fail {message} {
     puts "clock_skew: FAIL $message"
     exit 1
@@ -39,6 +46,7 @@ proc need_file {path what} {
 set def_path [expr {[info exists ::env(SKEW_DEF)] ? $::env(SKEW_DEF) : ""}]
 set sdc_path [expr {[info exists ::env(SKEW_SDC)] ? $::env(SKEW_SDC) : "constraints/lmd.sdc"}]
 set revision [expr {[info exists ::env(SKEW_REVISION)] ? $::env(SKEW_REVISION) : "A"}]
+set macro_count [expr {$revision eq "E" ? 12 : 14}]
 set out [expr {[info exists ::env(SKEW_OUT)] ? $::env(SKEW_OUT) : ""}]
 if {$out eq ""} {
     fail "SKEW_OUT names no output prefix"
@@ -143,7 +151,7 @@ if {![info exists ::env(SKEW_STEP)]} {
         puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" $corner "group or SRAM clock pin" pins min mean max skew]
         foreach row $rows {
             lassign $row row_corner group pin count low mean high skew
-            if {$row_corner ne $corner || $group in {lead read}} continue
+            if {$row_corner ne $corner || $group in {lead read single}} continue
             if {$pin eq ""} {
                 puts $handle [format "%-4s  %-58s %5s %7s %7s %7s %7s" "" [dict get $group_titles $group] $count $low $mean $high $skew]
             } else {
@@ -152,7 +160,10 @@ if {![info exists ::env(SKEW_STEP)]} {
         }
     }
     set misses {}
-    if {$revision eq "C"} {
+    if {$revision eq "E"} {
+        set sram_count 10
+    }
+    if {$revision in {C E}} {
 
         # Hold every SRAM's read clock inside the window at the slow corner.
         # The other corners are shown only, since the lead scales with the
@@ -178,6 +189,40 @@ if {![info exists ::env(SKEW_STEP)]} {
         }
         if {$checked != $sram_count} {
             lappend misses "$checked SRAM read clocks with leads at the slow corner, not $sram_count"
+        }
+
+        # Spread of each macro's capture registers, the width that its read
+        # clock must fit into the window
+        puts $handle ""
+        puts $handle "Spread of each SRAM's capture registers (ns): the latest less the earliest clock arrival."
+        puts $handle [format "%-4s  %-58s %5s %7s" corner "read clock pin" flops spread]
+        foreach row $rows {
+            lassign $row row_corner group pin count low mean high skew
+            if {$group ne "read"} continue
+            puts $handle [format "%-4s  %-58s %5s %7.3f" $row_corner $pin $count [expr {$high - $low}]]
+        }
+
+        # Revision E's single-port macros, read in two cycles
+        if {$revision eq "E"} {
+            puts $handle ""
+            puts $handle "Registers that launch a single-port SRAM's inputs against its clock (ns): revision E's plan keeps them within $two_cycle_offset either way at the slow corner."
+            puts $handle [format "%-4s  %-58s %5s %7s %7s %7s" corner "clock pin" flops least mean most]
+            set single 0
+            foreach row $rows {
+                lassign $row row_corner group pin count low mean high skew
+                if {$group ne "single"} continue
+                puts $handle [format "%-4s  %-58s %5s %7s %7s %7s" $row_corner $pin $count $low $mean $high]
+                if {$row_corner ne "slow"} continue
+                incr single
+                if {![string is double -strict $low] || ![string is double -strict $high]} {
+                    lappend misses "unreadable offset at $pin: $low to $high"
+                } elseif {$low < -$two_cycle_offset || $high > $two_cycle_offset} {
+                    lappend misses "single-port clock outside $two_cycle_offset ns of its launching registers, slow $pin: $low to $high ns"
+                }
+            }
+            if {$single != 2} {
+                lappend misses "$single single-port SRAM clocks at the slow corner, not 2"
+            }
         }
     } else {
 
@@ -281,8 +326,8 @@ foreach inst [$block getInsts] {
         lappend macros [string map {\\ ""} [$inst getName]]
     }
 }
-if {[llength $macros] != $sram_count} {
-    fail "[llength $macros] SRAM macros, not $sram_count"
+if {[llength $macros] != $macro_count} {
+    fail "[llength $macros] SRAM macros, not $macro_count"
 }
 set banks [lsearch -all -inline -glob $macros *.u_line_buffer.*]
 if {![llength $banks]} {
@@ -379,8 +424,8 @@ foreach group [concat $groups sram] {
     }
 }
 set sram_pins [dict get $arrival sram]
-if {[dict size $sram_pins] < $sram_count} {
-    fail "[dict size $sram_pins] SRAM clock pins, fewer than $sram_count"
+if {[dict size $sram_pins] < $macro_count} {
+    fail "[dict size $sram_pins] SRAM clock pins, fewer than $macro_count"
 }
 foreach name $macros {
     if {![dict exists $clocked_macros $name]} {
@@ -412,12 +457,15 @@ foreach name [lsort -dictionary [dict keys $sram_pins]] {
 
 # Revision C: how far every SRAM's read clock runs ahead of its capture
 # registers, taken as the flow takes them from the read-data pins
-if {$revision eq "C"} {
+if {$revision in {C E}} {
     foreach name [lsort -dictionary $macros] {
         set pins [get_pins -of_objects [sta::find_instance $name]]
         set port A
+        set read_group read
         if {"B_CLK" in [lmap pin $pins {get_name $pin}]} {
             set port B
+        } elseif {$revision eq "E"} {
+            set read_group single
         }
         set clock_pin $name/${port}_CLK
         if {![dict exists $sram_pins $clock_pin]} {
@@ -433,11 +481,27 @@ if {$revision eq "C"} {
             fail "$name has no ${port}_DOUT pins"
         }
 
-        # Collect the capture registers and their leads
+        # Collect the capture registers and their leads. A single-port macro
+        # of revision E is held against the registers that launch its
+        # inputs instead, whose one-cycle paths and input hold its clock
+        # sets; its two-cycle read has time to spare.
         set registers {}
-        foreach path_end [find_timing_paths -from $outputs -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            if {[$path_end is_check]} {
-                dict set registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+        if {$read_group eq "single"} {
+            set inputs [get_pins -of_objects [sta::find_instance $name] -filter "direction == input"]
+            foreach path_end [find_timing_paths -to $inputs -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+                set start [get_property $path_end startpoint]
+                if {[$path_end is_check] && ![$start is_top_level_port]} {
+                    dict set registers [get_full_name [$start instance]] 1
+                }
+            }
+            if {![dict size $registers]} {
+                fail "$name has no register launching its inputs"
+            }
+        } else {
+            foreach path_end [find_timing_paths -from $outputs -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                if {[$path_end is_check]} {
+                    dict set registers [get_full_name [[get_property $path_end endpoint] instance]] 1
+                }
             }
         }
         if {![dict size $registers]} {
@@ -451,7 +515,7 @@ if {$revision eq "C"} {
             lappend leads [expr {[dict get $register_arrival $register] - [dict get $sram_pins $clock_pin]}]
         }
         puts "clock_skew: $corner: $clock_pin, [llength $leads] capture registers"
-        puts $handle [row $corner read $clock_pin $leads]
+        puts $handle [row $corner $read_group $clock_pin $leads]
     }
 } else {
 

@@ -1,6 +1,6 @@
 # Traffic across the line-buffer stack
 #
-# Usage: openroad -exit -no_splash -python scripts/stack_traffic.py LAYOUT.def REPORT.rst [--strict]
+# Usage: openroad -exit -no_splash -python scripts/stack_traffic.py LAYOUT.def REPORT.rst [--strict] [--all-macros]
 #
 # Counts the connections (one driver pin to one load pin) that cannot be
 # drawn as either L-shape without crossing a line-buffer bank, by kind,
@@ -250,7 +250,7 @@ def main():
     args = [a for a in sys.argv[1:] if not a.startswith("--")]
     strict = "--strict" in sys.argv[1:]
     if len(args) != 2:
-        raise SystemExit("usage: stack_traffic.py LAYOUT.def REPORT.rst [--strict]")
+        raise SystemExit("usage: stack_traffic.py LAYOUT.def REPORT.rst [--strict] [--all-macros]")
     def_path, report_path = args
     block = layout_db.load(def_path)
     dbu = block.getDefUnits()
@@ -266,6 +266,15 @@ def main():
         banks.append((box.xMin() + shrink, box.yMin() + shrink, box.xMax() - shrink, box.yMax() - shrink))
     stack = (min(b[0] for b in banks) - shrink, min(b[1] for b in banks) - shrink,
              max(b[2] for b in banks) + shrink, max(b[3] for b in banks) + shrink)
+
+    # With --all-macros a connection counts as crossing over any macro, as
+    # the floorplan studies of revision E count them
+    if "--all-macros" in sys.argv[1:]:
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock() and inst not in bank_insts:
+                box = inst.getBBox()
+                banks.append((box.xMin() + shrink, box.yMin() + shrink, box.xMax() - shrink, box.yMax() - shrink))
+        print(f"stack_traffic: connections counted across all {len(banks)} macros")
 
     routed = any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
     crossing = {kind: [] for kind in KINDS}      # (length um, net, driver, load)
