@@ -17,7 +17,7 @@ export LMD_PIN_ORDER_DEF ?=
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
 .PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
-        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 place-d cts-d groute-d layout-d sources-e project-checks-c1 project-checks-d project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
+        signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 place-d cts-d groute-d layout-d sources-e synth-e place-e cts-e groute-e layout-e project-checks-e project-checks-c1 project-checks-d project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
 
@@ -48,12 +48,12 @@ export LMD_FLOORPLAN
 ARRANGEMENT := $(FLOW_OUT)/arrangement.txt
 $(ARRANGEMENT): FORCE
 	@mkdir -p $(FLOW_OUT)
-	@echo $(strip $(LMD_FLOORPLAN) $(LMD_SLOT_DIE)) | cmp -s - $@ || echo $(strip $(LMD_FLOORPLAN) $(LMD_SLOT_DIE)) > $@
+	@echo $(strip $(LMD_FLOORPLAN) $(LMD_SLOT_DIE) $(LMD_RULES)) | cmp -s - $@ || echo $(strip $(LMD_FLOORPLAN) $(LMD_SLOT_DIE) $(LMD_RULES)) > $@
 
 $(eval $(call stage,2_floorplan,$(FLOW_COMMON) $(ARRANGEMENT) flow/floorplan.tcl flow/scan_swap.tcl $(SYNTH_DIR)/$(TOP).v $(LMD_OUTLINE_DEF) $(LMD_PIN_ORDER_DEF),floorplan.tcl))
 $(eval $(call stage,3_pdn,$(FLOW_COMMON) $(ARRANGEMENT) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,pdn.tcl))
 $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/capture_place.tcl flow/capture_place_c.tcl flow/macro_ties.tcl flow/channel_ports.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/3_pdn.odb,place.tcl))
-$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/clock_procs.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
+$(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/capture_groups.tcl flow/clock_procs.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
 # Only the power tree's flow reads the routed tree's read-clock stage
@@ -99,7 +99,7 @@ early: $(FLOW_OUT)/4_place.odb
 	signoff run signoff/lmd.toml --early $(FLOW_OUT)/4_place.def --out $(BUILD)/signoff/ci-early
 
 # What CI runs: the sign-off command's function checks, the testbench on
-# the RTL of revisions B1, C, C1 and D, the flow through global placement
+# the RTL of revisions B1, C, C1, D and E, the flow through global placement
 # with its checks, and equivalence of the placed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
@@ -111,6 +111,8 @@ ci:
 	$(MAKE) sources-c1
 	signoff run signoff/lmd_c1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-c1
 	signoff run signoff/lmd_d.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-d
+	$(MAKE) sources-e
+	signoff run signoff/lmd_e.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-e
 	$(MAKE) ci-flow
 
 ci-flow: place floorplan-check early
@@ -120,13 +122,14 @@ ci-flow: place floorplan-check early
 # command on both revisions and the project's own checks. SIGNOFF_FLAGS can
 # add --record.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-b eco-b1 layout-c layout-c1 layout-d views
+signoff: gds eco-b eco-b1 layout-c layout-c1 layout-d layout-e views
 	signoff run signoff/lmd.toml --out $(BUILD)/signoff/lmd $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b.toml --out $(BUILD)/signoff/lmd_b $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_b1.toml --out $(BUILD)/signoff/lmd_b1 $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_c.toml --out $(BUILD)/signoff/lmd_c $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_c1.toml --out $(BUILD)/signoff/lmd_c1 $(SIGNOFF_FLAGS)
 	signoff run signoff/lmd_d.toml --out $(BUILD)/signoff/lmd_d $(SIGNOFF_FLAGS)
+	signoff run signoff/lmd_e.toml --out $(BUILD)/signoff/lmd_e $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 # The project's own checks of what the sign-off command does not measure
@@ -165,25 +168,26 @@ project-checks: floorplan-check
 	$(MAKE) project-checks-c
 	$(MAKE) project-checks-c1
 	$(MAKE) project-checks-d
+	$(MAKE) project-checks-e
 
 # Checks of a layout that every laid-out revision from C on takes: the
 # floorplan and scan targets, scan shift and the four-state reset on the
 # netlist, stack traffic, slew, the hold-buffer share, clock skew and the
 # read-clock windows.
-# $(call layout_checks,LAYOUT FOLDER,REVISION,SIGN-OFF NAME,FLOORPLAN CHECK OPTION)
+# $(call layout_checks,LAYOUT FOLDER,REVISION,SIGN-OFF NAME,FLOORPLAN CHECK OPTION[,CONSTRAINTS REVISION,MAKE VARIABLES])
 define layout_checks
 openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/2_floorplan.def floorplan $(4)
 openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/4_place.def placed $(4)
-$(MAKE) scan-sim SCAN_NETLIST=$(1)/8_final.v
-$(MAKE) xcheck XCHECK_NETLIST=$(1)/8_final.v XCHECK_PLUSARGS=+stitched
+$(MAKE) scan-sim SCAN_NETLIST=$(1)/8_final.v $(6)
+$(MAKE) xcheck XCHECK_NETLIST=$(1)/8_final.v XCHECK_PLUSARGS=+stitched $(6)
 @mkdir -p $(BUILD)/reports
 openroad -exit -no_splash -python scripts/stack_traffic.py $(1)/8_final.def \
     $(BUILD)/reports/stack_traffic_$(2).rst --strict
-BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(1)/8_final.odb SLEW_REVISION=C SLEW_TARGET=0.8 \
+BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(1)/8_final.odb SLEW_REVISION=$(or $(5),C) SLEW_TARGET=0.8 \
     SLEW_SIGNOFF=$(BUILD)/signoff/$(3) SLEW_REPORT=$(BUILD)/reports/slew_nets_$(2).txt \
     $(call PNR_RUN,$(BUILD)/reports/slew_nets_$(2).log,scripts/slew_nets.tcl)
 openroad -exit -no_splash -python scripts/hold_share.py $(1)/8_final.def
-SKEW_DEF=$(1)/8_final.def SKEW_REVISION=C SKEW_OUT=$(REPORT_DIR)/clock_skew_$(2) \
+SKEW_DEF=$(1)/8_final.def SKEW_REVISION=$(or $(5),C) SKEW_OUT=$(REPORT_DIR)/clock_skew_$(2) \
     $(call PNR_RUN,$(REPORT_DIR)/clock_skew_$(2).log,scripts/clock_skew.tcl)
 endef
 
@@ -206,6 +210,18 @@ project-checks-c1: layout-c1
 # D's floorplan thresholds
 project-checks-d: layout-d
 	$(call layout_checks,$(FLOW_D),d,lmd_d,--revision D)
+
+# The project's own checks of revision E at E's floorplan thresholds, with
+# E's macro cells in every tool that reads them, the scan-enable leaf rule
+# on the placed and final layouts, and the proofs that E's memories change
+# no output of C1
+project-checks-e: private export SRAM_MASTERS := $(E_MASTERS)
+project-checks-e: private export LMD_SRAM_MASTERS := $(E_MASTERS)
+project-checks-e: layout-e
+	$(MAKE) xcheck RTL_FILES="$(E_RTL_FILES)"
+	$(call layout_checks,$(FLOW_E),e,lmd_e,--revision E,E)
+	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/4_place.def
+	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/8_final.def
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
@@ -346,10 +362,30 @@ layout-d: layout-c1
 # C1's, laid out in D's place with D's pins
 SRC_E := $(BUILD)/src_e
 SYNTH_E_DIR := $(BUILD)/synth_e
-E_RTL_FILES = $(addprefix $(SRC_E)/,$(RTL_FILES) $(E_NEW_FILES))
+E_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_e.json"))["files"]))')
 E_NEW_FILES := rtl/lmd_sram_1p_512x32.sv rtl/lmd_sram_1p_512x64.sv
 sources-e: FORCE
 	@sh scripts/revision_sources.sh "eco/c.patch eco/c1.patch eco/e.patch" $(SRC_E) $(FROZEN_SOURCES) $(E_NEW_FILES)
+
+# E's layout takes D's die and pins from D's routed layout and E's own
+# rules of the layout. E_FLOORPLAN picks where the row-table and background
+# macros stand (slot_east is the floorplan study's other one, run record 30).
+FLOW_E ?= $(BUILD)/flow_e
+E_FLOORPLAN ?= slot_north
+E_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+E_MAKE = LMD_REVISION=E LMD_CLOCK_TREE=power LMD_RULES=E LMD_FLOORPLAN=$(E_FLOORPLAN) \
+    LMD_SRAM_MASTERS="$(E_MASTERS)" $(MAKE) --no-print-directory SRAM_MASTERS="$(E_MASTERS)" \
+    SYNTH_DIR=$(SYNTH_E_DIR) RTL_FILES="$(E_RTL_FILES)" FLOW_OUT=$(FLOW_E) LMD_OUTLINE_DEF=$(CURDIR)/$(FLOW_D)/8_final.def
+synth-e: sources-e
+	$(E_MAKE) $(SYNTH_E_DIR)/$(TOP).v
+place-e: synth-e layout-d
+	$(E_MAKE) place
+cts-e: synth-e layout-d
+	$(E_MAKE) cts
+groute-e: synth-e layout-d
+	$(E_MAKE) groute
+layout-e: synth-e layout-d
+	$(E_MAKE) gds
 
 # Clock arrival and skew by register group at each corner, for both revisions
 REPORT_DIR := $(BUILD)/reports
@@ -458,7 +494,7 @@ $(VIEW_DIR)/$(1)/lmd_$(3).lib $(VIEW_DIR)/$(1)/lmd_$(3).spef $(if $(filter slow,
     $(VIEW_DIR)/$(1)/lmd.v $(VIEW_DIR)/$(1)/lmd_pg.v) &: $(2)/8_final.odb $(VIEW_INPUTS)
 	@echo "views: revision $(1), $(3) corner"
 	@mkdir -p $(VIEW_DIR)/work/$(1)
-	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
+	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) $(VIEW_ENV_$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
 	    VIEW_WORK=$(CURDIR)/$(VIEW_DIR)/work/$(1) \
 	    $(call PNR_RUN,$(VIEW_DIR)/work/$(1)/$(3).log,flow/views.tcl)
 	sed -i -e '1i /* Generated by make views from revision $(1) */' -e '1{\%^/\*%d}' $(VIEW_DIR)/$(1)/lmd_$(3).lib
@@ -470,7 +506,7 @@ define view_mode
 $(VIEW_DIR)/$(1)/lmd_$(3).sdc: $(2)/8_final.odb $(VIEW_INPUTS)
 	@echo "views: revision $(1), $(3) mode"
 	@mkdir -p $(VIEW_DIR)/work/$(1)
-	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=slow VIEW_MODE=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
+	LMD_REVISION=$(or $(VIEW_SDC_$(1)),$(1)) $(VIEW_ENV_$(1)) BUILD_DIR=$(CURDIR)/$(2) VIEW_CORNER=slow VIEW_MODE=$(3) VIEW_DIR=$(CURDIR)/$(VIEW_DIR)/$(1) \
 	    $(call PNR_RUN,$(VIEW_DIR)/work/$(1)/$(3).log,flow/views.tcl)
 endef
 
@@ -485,12 +521,16 @@ $(eval $(call view_rules,C1,$(FLOW_C1)))
 VIEW_SDC_D := C
 $(eval $(call view_rules,D,$(FLOW_D)))
 
-views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1) $(VIEW_FILES_C) $(VIEW_FILES_C1) $(VIEW_FILES_D)
+# Revision E reads its own macro cells
+VIEW_ENV_E := LMD_SRAM_MASTERS="$(E_MASTERS)"
+$(eval $(call view_rules,E,$(FLOW_E)))
+
+views: $(VIEW_FILES_A) $(VIEW_FILES_B) $(VIEW_FILES_B1) $(VIEW_FILES_C) $(VIEW_FILES_C1) $(VIEW_FILES_D) $(VIEW_FILES_E)
 
 # Copy the built LEF and Liberty of every revision into views/ to be
 # committed
 views-update: views
-	for revision in A B B1 C C1 D; do \
+	for revision in A B B1 C C1 D E; do \
 	    mkdir -p views/$$revision; \
 	    cp $(VIEW_DIR)/$$revision/lmd.lef $(VIEW_DIR)/$$revision/lmd_*.lib views/$$revision/; \
 	done

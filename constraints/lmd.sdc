@@ -11,7 +11,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # Revision B, and B1 on it, keep the clock and budgets, with a larger hold
 # margin and faster edges for the aging guard band. Revision C, the 160 MHz
-# grade, keeps B's margins.
+# grade, keeps B's margins, and so do C1, D and E on it.
 set lmd_revision A
 if {[info exists ::env(LMD_REVISION)]} {
     set lmd_revision $::env(LMD_REVISION)
@@ -19,7 +19,7 @@ if {[info exists ::env(LMD_REVISION)]} {
 if {[info exists ::LMD_REVISION]} {
     set lmd_revision $::LMD_REVISION
 }
-if {$lmd_revision in {B B1 C}} {
+if {$lmd_revision in {B B1 C E}} {
     set lmd_hold_margin 0.06
     set lmd_max_slew 0.8
 } else {
@@ -31,7 +31,7 @@ if {$lmd_revision in {B B1 C}} {
 set lmd_async_bound 7.0
 if {$lmd_mode eq "shift"} {
     set lmd_period 40.0
-} elseif {$lmd_revision eq "C"} {
+} elseif {$lmd_revision in {C E}} {
     set lmd_period 6.25
     set lmd_async_bound 6.0
 } else {
@@ -100,4 +100,23 @@ if {$lmd_mode ne "shift"} {
 if {$lmd_mode eq "flow"} {
     set_max_delay $lmd_async_bound -ignore_clock_latency -from [get_ports {scan_en test_mode}]  ;# static test controls, bounded for the layout
     set_false_path -hold -from [get_ports {scan_en test_mode}]                      ;# static test controls have no hold requirement
+}
+
+# Revision E's 512-deep single-port macros take up to 6.73 ns from clock to
+# read data at the slow corner, more than the period, so each is read in two
+# cycles. Its capture registers load only in the second cycle after a read,
+# and the macro is not accessed in the cycle between, which the
+# configuration, row-setup and threshold units assert and the formal proofs
+# of revision E show.
+if {$lmd_revision eq "E"} {
+    foreach {lmd_master lmd_capture} {
+        RM_IHPSG13_1P_512x32_c2_bm_bist *entry_q*
+        RM_IHPSG13_1P_512x64_c2_bm_bist *stored_word*
+    } {
+        set lmd_macro [get_cells -hierarchical -filter "ref_name == $lmd_master"]
+        set lmd_read_data [get_pins -of_objects $lmd_macro -filter "direction == output"]
+        set lmd_capture [get_cells -hierarchical $lmd_capture]
+        set_multicycle_path 2 -setup -from $lmd_macro -through $lmd_read_data -to $lmd_capture  ;# two-cycle macro read, captured in the second cycle
+        set_multicycle_path 1 -hold -from $lmd_macro -through $lmd_read_data -to $lmd_capture   ;# hold stays at the launch edge of the two-cycle read
+    }
 }

@@ -130,6 +130,10 @@ set sources {}
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     if {[string match *line_buffer* [$macro getName]]} continue
+
+    # Revision E reads its single-port macros in two cycles, so their
+    # capture registers go where their loads pull them instead
+    if {[lmd_rules_e] && [$macro findITerm B_CLK] eq "NULL"} continue
     set port [expr {[$macro findITerm B_CLK] ne "NULL" ? "B" : "A"}]
     foreach pin [$macro getITerms] {
         if {![string match "${port}_DOUT*" [[$pin getMTerm] getName]]} continue

@@ -103,12 +103,15 @@ proc lmd_capture_arrivals {inst_name port {which late}} {
 }
 
 # Read clock pins of the macros: port B of the two-port macros, the only
-# port of the single-port ones
+# port of the single-port ones. Revision E reads its single-port macros in
+# two cycles, so they need no lead and stay where the tree put them.
 proc lmd_read_clock_pins {block} {
+    set two_cycle_reads [expr {[info exists ::env(LMD_RULES)] && $::env(LMD_RULES) eq "E"}]
     set read_pins {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set pin [$inst findITerm B_CLK]
+        if {$pin eq "NULL" && $two_cycle_reads} continue
         if {$pin eq "NULL"} {
             set pin [$inst findITerm A_CLK]
         }

@@ -9,6 +9,16 @@ set sram_masters {
     RM_IHPSG13_1P_256x32_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
 }
+if {[info exists ::env(LMD_SRAM_MASTERS)] && $::env(LMD_SRAM_MASTERS) ne ""} {
+    set sram_masters $::env(LMD_SRAM_MASTERS)
+}
+
+# Revision E's own rules of the layout: its floorplan check's findings of
+# revision D (streets, pockets, scan-enable leaves) and the capture groups
+# of the read clocks
+proc lmd_rules_e {} {
+    return [expr {[info exists ::env(LMD_RULES)] && $::env(LMD_RULES) eq "E"}]
+}
 
 # Read the technology, cells and macros
 proc lmd_read_lefs {} {

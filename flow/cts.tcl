@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 # Revision C clocks every SRAM's read port ahead of its capture registers
 # inside a window. The earlier revisions clock each line-buffer bank's
 # read port from one level above its tree buffer.
-if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) eq "C"} {
+if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) in {C E}} {
     source $::env(FLOW_DIR)/read_clocks.tcl
 } else {
     # Clock each line-buffer bank's read port from one level above the tree's
@@ -69,6 +69,14 @@ if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) eq "C"} {
         }
     }
     puts "cts: $moved_banks line-buffer read clocks taken one level up"
+}
+
+# Revision E groups the scan enable's loads once more, since the tree
+# stage moves clock gates by up to 540 um
+if {[lmd_rules_e]} {
+    set fanout_tree_procedures_only 1
+    source $::env(FLOW_DIR)/fanout_tree.tcl
+    lmd_rebuild_scan_enable scan_enable_cts
 }
 
 # Bring the tree's last buffers for the capture registers into their

@@ -146,7 +146,7 @@ set style column
 if {[info exists ::env(LMD_FLOORPLAN)]} {
     set style $::env(LMD_FLOORPLAN)
 }
-if {$style ni {column streets slot_column slot_split}} {
+if {$style ni {column streets slot_column slot_split slot_east slot_north}} {
     error "floorplan: unknown arrangement $style"
 }
 puts "floorplan: arrangement $style"
@@ -173,8 +173,14 @@ proc lmd_count {names count what} {
 }
 set fifo_banks [lmd_count [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *out_fifo*] 2 "FIFO banks"]
 set line_banks [lmd_count [lmd_macros RM_IHPSG13_2P_256x32_c2_bm_bist *line_buffer*] 8 "line-buffer banks"]
-set table_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x32_c2_bm_bist *] 2 "row-table macros"]
-set background_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x64_c2_bm_bist *] 2 "background macros"]
+if {[lmd_rules_e]} {
+    set table_banks [lmd_count [lmd_macros RM_IHPSG13_1P_512x32_c2_bm_bist *] 1 "row-table macros"]
+    set background_banks [lmd_count [lmd_macros RM_IHPSG13_1P_512x64_c2_bm_bist *] 1 "background macros"]
+    set table_height 191.34
+} else {
+    set table_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x32_c2_bm_bist *] 2 "row-table macros"]
+    set background_banks [lmd_count [lmd_macros RM_IHPSG13_1P_256x64_c2_bm_bist *] 2 "background macros"]
+}
 
 # Take a macro's edges from where it landed, since the placer moves macros
 # a little to put their pins on tracks
@@ -200,7 +206,7 @@ set fifo_channel_y0 [expr {$core_y0 + $edge_gap + $lb_height}]
 set fifo_channel_y1 [expr {$fifo_channel_y0 + $fifo_channel}]
 set fifo_top [expr {$core_y0 + $edge_gap + 2 * $lb_height + $fifo_channel}]
 
-if {$style in {column slot_column}} {
+if {$style in {column slot_column slot_east slot_north}} {
     # Four facing pairs from the south edge to the north edge, each pair's
     # channel open to the east where the lanes are. The pairs stand back to
     # back, two halos apart, so the channels take what is left of the core
@@ -214,7 +220,26 @@ if {$style in {column slot_column}} {
         lmd_pair $lower $upper $lb_x0 [expr {$lb_y0 + $pair * (2 * $lb_height + $channel + $pair_gap)}] $lb_height $channel
     }
     set columns 1
-
+}
+if {$style in {slot_east slot_north}} {
+    # Revision E: one row-table macro and one background macro. The one on
+    # the FIFO pair stands back to back with it, two halos apart and pins
+    # up, at the east edge; the other stands on the north edge, pins down.
+    # In slot_east the row table takes the north edge against the column,
+    # where D's row-table pair stood, and the background the FIFO pair; in
+    # slot_north they trade places, with the background in the north-east
+    # corner. Macros touch only by their halos, so no street holds rows.
+    set lb_east [lindex [lmd_box [lindex $line_banks 0]] 2]
+    set on_fifo_y [expr {$fifo_top + 2 * $halo}]
+    if {$style eq "slot_east"} {
+        lmd_place [lindex $table_banks 0] [expr {$lb_east + 2 * $halo}] [expr {$core_y1 - $edge_gap - $table_height}] R0
+        lmd_place [lindex $background_banks 0] [expr {$core_x1 - $edge_gap - $background_width}] $on_fifo_y MX
+    } else {
+        lmd_place [lindex $background_banks 0] [expr {$core_x1 - $edge_gap - $background_width}] \
+            [expr {$core_y1 - $edge_gap - $table_height}] R0
+        lmd_place [lindex $table_banks 0] [expr {$core_x1 - $edge_gap - $table_width}] $on_fifo_y MX
+    }
+} elseif {$style in {column slot_column}} {
     # Row table: a facing pair on the north edge, east of the column past a
     # street for the row setup's wires. Each entry bit is a choice between
     # the two macros' A_DOUT pins, which then stand across the channel from
@@ -317,11 +342,49 @@ foreach inst [$block getInsts] {
 # Cut the rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Revision E keeps every strip of rows between a macro and the core's
+# edge free of cells. Such a strip opens to the rest of the core at its
+# ends alone, so its cells reach their loads over the macro (design review,
+# D5).
+if {[lmd_rules_e]} {
+    set edge_strip 20.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lassign [lmd_box [$inst getName]] x0 y0 x1 y1
+        set strips {}
+        if {$x0 - $core_x0 < $edge_strip} { lappend strips [list $core_x0 [expr {$y0 - $halo}] $x0 [expr {$y1 + $halo}]] }
+        if {$core_x1 - $x1 < $edge_strip} { lappend strips [list $x1 [expr {$y0 - $halo}] $core_x1 [expr {$y1 + $halo}]] }
+        if {$y0 - $core_y0 < $edge_strip} { lappend strips [list [expr {$x0 - $halo}] $core_y0 [expr {$x1 + $halo}] $y0] }
+        if {$core_y1 - $y1 < $edge_strip} { lappend strips [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] $core_y1] }
+        foreach strip $strips {
+            lassign $strip sx0 sy0 sx1 sy1
+            create_blockage -region [list [expr {max($sx0, $core_x0)}] [expr {max($sy0, $core_y0)}] \
+                [expr {min($sx1, $core_x1)}] [expr {min($sy1, $core_y1)}]]
+        }
+    }
+}
+
+# Revision E holds the 60 um past each line-buffer channel's east end to
+# 30% density in global placement. The capture registers' fan-out, the
+# read-address registers and the pixel stream's registers all gather there,
+# and filled those ends to 71-91% in E's first placement, against the plan's
+# 60% for every pocket (design review, D7). At 50% the end of the lower
+# pixel channel still came to 71%.
+if {[lmd_rules_e]} {
+    set end_depth 60.0
+    foreach channel_box $channels {
+        lassign $channel_box x0 bottom x1 top
+        set end [odb::dbBlockage_create $block [expr {round(($x1 + $halo) * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round(($x1 + $halo + $end_depth) * $dbu)}] [expr {round($top * $dbu)}]]
+        $end setMaxDensity 30.0
+    }
+}
+
 # Revision D keeps Metal1 wires 0.3 um off every macro. A macro's Metal1
 # blockage covers all of it, and the router spaced a wire from it by the
 # narrow-line rule, 0.20 um under the background pair in D's first layout,
 # where the deck asks 0.22 um beside a wide line (M1.e).
-if {[llength $slot_pins] > 0} {
+if {[llength $slot_pins] > 0 || [lmd_rules_e]} {
     set metal1 [[ord::get_db_tech] findLayer Metal1]
     set clear [expr {round(0.3 * $dbu)}]
     foreach inst [$block getInsts] {
@@ -356,7 +419,7 @@ foreach channel_box $channels {
     incr index
 }
 
-if {$style in {column slot_column}} {
+if {$style in {column slot_column slot_east slot_north}} {
     # Keep the slivers of rows between the column and the core's west,
     # south and north edges free of cells: a cell there reaches nothing
     # but over a macro

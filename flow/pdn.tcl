@@ -35,7 +35,7 @@ if {[info exists ::env(LMD_FLOORPLAN)] && $::env(LMD_FLOORPLAN) eq "streets"} {
 # 4 um by which the floorplan cuts the rows. The builder keeps the core
 # grid's vias about 0.25 um clear of that region, and at 4 um the first
 # row's outer rail fell within that reach on five macros and got no via.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} -halo {4.0 3.0} -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_masters -halo {4.0 3.0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch $sram_pitch -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

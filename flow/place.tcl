@@ -25,7 +25,7 @@ global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 source $::env(FLOW_DIR)/spares.tcl
 
 # Revision C fixes the other SRAMs' capture registers beside their read pins
-if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) eq "C"} {
+if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) in {C E}} {
     source $::env(FLOW_DIR)/capture_place_c.tcl
 }
 
@@ -45,6 +45,17 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 
 global_placement -incremental -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# Revision E lifts the half-density blockages at the channels' ends once
+# global placement has spread the cells, since the detailed placer takes
+# them as full blockages and would push every cell out of the ends
+if {[lmd_rules_e]} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length
@@ -60,6 +71,12 @@ check_placement -verbose
 # Repair setup before the tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Revision E groups the scan enable's loads again where the timed
+# placement left them, so that every leaf keeps the 150 um rule
+if {[lmd_rules_e]} {
+    lmd_rebuild_scan_enable scan_enable_place
+}
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
 repair_design -slew_margin $lmd_slew_margin -cap_margin 10 -max_wire_length $lmd_max_wire_length

@@ -442,6 +442,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             set head $driver
             set net [[$driver findITerm A] getNet]
         }
+        set on_group [string match capture_group_* [[$pin getNet] getName]]
+        foreach iterm [[$pin getNet] getITerms] {
+            if {[string match capture_group_*_root [[$iterm getInst] getName]]} {
+                set on_group 1
+            }
+        }
+        if {$head eq "" && [lmd_rules_e] && $on_group} {
+            # Revision E's read clock hangs on its capture group, whose lead
+            # the tree stage set; this stage only checks it
+            puts "read_clock_eco: $inst_name keeps its place on its capture group"
+            continue
+        }
         if {$head eq ""} {
             error "read_clock_eco: $inst_name has no read-clock buffer of its own"
         }

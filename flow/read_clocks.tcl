@@ -39,8 +39,13 @@ source $::env(FLOW_DIR)/clock_procs.tcl
 set tree_nets [lmd_free_tree_nets $block]
 puts "read_clocks: [llength $tree_nets] free tree nets"
 
-# Read clock pins of the macros
+# Read clock pins of the macros. Revision E builds capture groups instead,
+# which place every read clock themselves.
 set read_pins [lmd_read_clock_pins $block]
+if {[lmd_rules_e]} {
+    source $::env(FLOW_DIR)/capture_groups.tcl
+    set read_pins {}
+}
 
 set moved 0
 set buffered 0

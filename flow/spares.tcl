@@ -121,10 +121,17 @@ proc spare_nearest {centers x y} {
 # channel's capture registers and fan-out leave it, since no spare fits in
 # the full channels. Start the others from the logic cell nearest the
 # area-weighted middle, then from the cell farthest from every start.
+# Revision E holds them 100 um past the end instead of 30, clear of the
+# 60 um at the end that the floorplan check holds under 60% (design review,
+# D7), which they had filled to 69-87% with the read-address registers.
+set end_offset 30.0
+if {[lmd_rules_e]} {
+    set end_offset 100.0
+}
 set centers {}
 foreach box $channel_boxes {
     lassign $box x0 y0 x1 y1
-    lappend centers [list [expr {$x1 + 30.0 * $dbu}] [expr {($y0 + $y1) / 2.0}]]
+    lappend centers [list [expr {$x1 + $end_offset * $dbu}] [expr {($y0 + $y1) / 2.0}]]
 }
 set held_count [llength $centers]
 set best ""

@@ -14,12 +14,12 @@ gds = "build/flow_e/8_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/lmd.sdc"]
-vars = { LMD_REVISION = "C" }
+vars = { LMD_REVISION = "E" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/lmd.sdc"]
-vars = { LMD_REVISION = "C" }
+vars = { LMD_REVISION = "E" }
 
 # Budgets that the constraints also give in the other mode: the scan ports
 # in func, where they take 40% of the period, and the functional ports in
@@ -65,6 +65,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Revision D's single-port cells, which E does not place: the frozen check
+# reads D's routed layout, and needs their views to read it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
