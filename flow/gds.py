@@ -32,15 +32,18 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Replace each cell's abstract with its layout from the kit
+# Replace each cell's abstract with its layout from the kit. Only the
+# SRAMs that the layout places are read, because the kit's SRAM files share
+# the names of some inner cells with different content, and a merge of
+# another SRAM's file adds its shapes to them.
+used = {layout.cell(index).name for index in top.each_child_cell()}
 cell_gds = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")]
-cell_gds += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in srams]
+cell_gds += [os.path.join(kit, "sg13g2_sram", "gds", name + ".gds") for name in srams if name in used]
 drawn = set()
 for path in cell_gds:
     source = db.Layout()
     source.read(path)
     drawn |= {cell.name for cell in source.each_cell()}
-used = {layout.cell(index).name for index in top.each_child_cell()}
 for name in used & drawn:
     layout.cell(name).clear()
 for path in cell_gds:
