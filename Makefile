@@ -213,8 +213,10 @@ project-checks-d: layout-d
 
 # The project's own checks of revision E at E's floorplan thresholds, with
 # E's macro cells in every tool that reads them, the scan-enable leaf rule
-# on the placed and final layouts, and the proofs that E's memories change
-# no output of C1
+# on the placed and final layouts, and the decided proof that E's
+# background changes no output of C1 with the two faults it must catch. The
+# undecided proofs are listed in tests/formal/README.rst and are run with
+# tests/formal/e_memories.sh alone.
 project-checks-e: private export SRAM_MASTERS := $(E_MASTERS)
 project-checks-e: private export LMD_SRAM_MASTERS := $(E_MASTERS)
 project-checks-e: layout-e
@@ -222,6 +224,9 @@ project-checks-e: layout-e
 	$(call layout_checks,$(FLOW_E),e,lmd_e,--revision E,E)
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/4_place.def
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/8_final.def
+	sh tests/formal/e_memories.sh --proof background --reset async $(BUILD)/formal_e
+	sh tests/formal/e_memories.sh --fault skip_row_end $(BUILD)/formal_e
+	sh tests/formal/e_memories.sh --fault table_late $(BUILD)/formal_e
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)
@@ -417,7 +422,7 @@ power-study-c:
 # Power of a frame and of C1's clocked layout, measured in OpenROAD, whose
 # timer agrees with sign-off on the scan flops (run record 23), with the
 # cell Liberty that sign-off reads
-.PHONY: power-frame-c power-frame-c1 power-frame-d power-clocked-c power-clocked-c1
+.PHONY: power-frame-c power-frame-c1 power-frame-d power-frame-e power-clocked-c power-clocked-c1
 POWER_CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 FRAME_BENCH := model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tests/power/lmd_frame_tb.sv
 FRAME_FROM_PS := 24996875
@@ -443,6 +448,10 @@ power-frame-c1: layout-c1
 	$(call power_frame,$(FLOW_C1),$(REPORT_DIR)/power_frame_c1)
 power-frame-d: layout-d
 	$(call power_frame,$(FLOW_D),$(REPORT_DIR)/power_frame_d)
+power-frame-e: private export SRAM_MASTERS := $(E_MASTERS)
+power-frame-e: private export LMD_SRAM_MASTERS := $(E_MASTERS)
+power-frame-e: layout-e
+	$(call power_frame,$(FLOW_E),$(REPORT_DIR)/power_frame_e)
 
 # $(call power_clocked,LAYOUT FOLDER,OUT)
 define power_clocked
