@@ -365,18 +365,18 @@ if {[lmd_rules_e]} {
 }
 
 # Revision E holds the 60 um past each line-buffer channel's east end to
-# 30% density in global placement. The capture registers' fan-out, the
+# 20% density in global placement. The capture registers' fan-out, the
 # read-address registers and the pixel stream's registers all gather there,
 # and filled those ends to 71-91% in E's first placement, against the plan's
 # 60% for every pocket (design review, D7). At 50% the end of the lower
-# pixel channel still came to 71%.
+# pixel channel still came to 71%, and at 30% to 60.7%.
 if {[lmd_rules_e]} {
     set end_depth 60.0
     foreach channel_box $channels {
         lassign $channel_box x0 bottom x1 top
         set end [odb::dbBlockage_create $block [expr {round(($x1 + $halo) * $dbu)}] [expr {round($bottom * $dbu)}] \
             [expr {round(($x1 + $halo + $end_depth) * $dbu)}] [expr {round($top * $dbu)}]]
-        $end setMaxDensity 30.0
+        $end setMaxDensity 20.0
     }
 }
 
