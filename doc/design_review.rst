@@ -27,9 +27,18 @@ Findings D5 to D8 come from a review of D's chosen floorplan by a reviewer
 who had no part in it, working by reading only from the statement of work,
 the plan, the specification's section on revision D, the floorplan and
 grid scripts, the study of run record 27 and D's first placed and routed
-trial, before D's release layout. Every finding below was accepted and the
-plan changed, except G6, whose fix is the reason given, and D5, D7 and D8,
-which stay open for the reasons given.
+trial, before D's release layout. Findings E1 to E5 come from a review of
+revision E's plan and draft limits, by reading only, before E's limits were
+locked. Findings E6 to E8 come from the first runs of E's floorplan check
+on E's trial placements and on D's layout. Findings E9 to E12 come from a
+review of E's chosen floorplan by a reviewer who had no part in it,
+working by reading only from the statement of work, the specification
+with its section on revision E, the floorplan, clock and grid scripts,
+the constraints and the layout picture and congestion map at global route
+(run record 30), before E's release layout. Every finding below was
+accepted and the plan changed, except G6, whose fix is the reason given,
+E5, which was not accepted for the reason given, and D5, D7 and D8, which
+stay open in D for the reasons given and are E's rules from the start.
 The column Spec marks the findings whose fix is a rule of the specification
 or the interface specification, which the reference model follows.
 
@@ -622,3 +631,143 @@ is the project's own check, which CI runs on the placed layout.
      - None in the release. Open, for C1 as well as D.
      - no
      - * not covered
+   * - E1
+     - The slow Liberty gives the 512-deep single-port cells 6.27 to 6.73 ns
+       from clock to read data, against 5.02 to 5.46 ns for the 256-deep
+       ones. At the window's largest lead, 0.40 ns, a one-cycle read is
+       about 0.3 ns short with the 5% derate before the capture setup, and
+       the row-table read is worse.
+     - serious
+     - Both macros are read in two cycles: a multicycle of two for setup
+       and one for hold on their read data to their own capture registers
+       alone, which load only in the second cycle, with the macro not
+       accessed in the cycle between. The row table is read one cycle
+       earlier, so that ``row_go`` and the first fetch keep C1's cycles
+       (29 cycles from read to first fetch).
+     - yes
+     - * sign-off check slack of ``lmd_e`` with the exception (run 31)
+       * assertions in ``lmd_config``, ``lmd_row_setup`` and
+         ``lmd_threshold``; the background proof of ``tests/formal``
+   * - E2
+     - With free inputs a correct E with one port and one captured word
+       differs from C1, for example for ``row_go`` of rows 2 and 3 one
+       cycle apart or a skip in a read's cycle, which the pipeline never
+       produces; and faults that those inputs cannot expose could not fail
+       the proof.
+     - serious
+     - The pipeline's spacings are the units' input assumptions, and the
+       faults are ones they expose: a write lost where a skip meets a row
+       end, a capture a cycle early, the row-table read a cycle late.
+     - yes
+     - * ``tests/formal/e_memories.sh``, background in the async reset
+         model and two of the three faults; the rest listed as undecided
+         or missed in ``tests/formal/README.rst``
+   * - E3
+     - "At most one skip and one row end a cycle" allows two writes in
+       every cycle on one port, which no queue holds, while the pipeline
+       gives at most one ``row_skip`` in 28 cycles and one row end and one
+       read for each processed row.
+     - moderate
+     - The specification gives the real rates and keeps C1's request
+       registers with one macro and one captured word, and no new queue.
+     - yes
+     - * the specification's cycle counts; the background proof
+   * - E4
+     - A ``[frozen]`` table that kept only C1's pin order would pass an E
+       with a pin moved along its edge or another outline, although E
+       takes D's place in the chip.
+     - moderate
+     - The locked limits keep ``pins``, ``pin_order`` and ``outline``
+       against D's routed layout.
+     - no
+     - * sign-off checks lock and frozen of ``lmd_e`` (run 31)
+   * - E5
+     - ``cells = 64000`` is twice the planned 32,000, so the size check
+       cannot fail at it.
+     - low
+     - Not accepted: every level's ceiling is twice its estimate, because
+       synthesis settings alone move the count by about half, and E's
+       function and size are C1's.
+     - no
+     - * sign-off check size of ``lmd_e`` (26,238 logic cells, run 31)
+   * - E6
+     - In ``slot_east`` the row table stands two halos east of the column
+       from 1,121.66 to 1,313.00 um, across the east end of the fourth
+       line-buffer channel (1,135.86 to 1,175.99 um). The 60 um past that
+       end hold 116 um2 of rows, and the channel's nets must leave over
+       the table: setup -1.28 ns at global route, from the stream
+       receiver's write data to bank 7.
+     - serious
+     - ``slot_north`` puts the background macro in the north-east corner,
+       clear of every channel's end.
+     - yes
+     - * floorplan check ``--revision E``, channel ends, at the floorplan;
+         run record 30
+   * - E7
+     - The 60 um past each line-buffer channel's east end were 63% to 98%
+       full in E's first placements and 80% to 87% in D's. The spare
+       cluster held there took 836 of the 2,221 um2 of rows past channel
+       0, and the read-address, pixel-stream and repair cells the rest.
+     - moderate
+     - The channel-end clusters stand 100 um past the end, and the ends get
+       a 20% blockage in global placement, lifted before detailed
+       placement. At 50% and 30% the lower pixel channel's end stayed at
+       71% and 60.7%.
+     - yes
+     - * floorplan check ``--revision E``, pockets, after placement
+         (run 31)
+   * - E8
+     - The scan-enable tree was grouped on the first placement, without
+       timing, and never again: the timed placement spread a leaf's loads
+       over up to 563 um, cells astride a fence's edge were legalized out
+       of their leaf's channel, the tree stage moved clock gates by up to
+       540 um, and synthesis's buffers on the clock gates' enables were
+       never part of the tree.
+     - low
+     - E builds the scan-enable tree again after the placement's setup
+       repair and after the clock tree, from all its loads, grouped by
+       fence and within 120 um.
+     - yes
+     - * ``scripts/scan_enable_leaves.py`` on E's placed and final
+         layouts (run 31)
+   * - E9
+     - A capture group's read clock has no read-clock buffer of its own,
+       so the post-route stage's second round, which walks back to that
+       buffer, would stop the flow with an error on a lead of 0.16 ns,
+       inside the window but within its 0.03 ns margin.
+     - moderate
+     - For a macro on its capture group the stage is a check: a lead inside
+       the window stays, and one outside fails the flow after the passes.
+     - yes
+     - * E's post-route stage (run 31: one pass, nothing outside)
+   * - E10
+     - The two-cycle capture registers were still fixed beside their
+       macros' pins by C's rule for one-cycle reads, which put ``entry_q``
+       about 850 to 1,100 um from the row setup's datapath and the
+       background's word in the north-east corner, on one-cycle paths.
+     - moderate
+     - E leaves the single-port macros out of that rule, so their capture
+       registers are placed by their loads.
+     - yes
+     - * sign-off check slack of ``lmd_e`` (run 31)
+   * - E11
+     - The specification gave the single-port macros' input hold as up to
+       0.9 ns, while the slow Liberty gives up to 1.22 ns on ``A_DIN`` and
+       1.38 ns on ``A_ADDR``, and the skew check held the macro's clock
+       against its capture registers, which have about 4.8 ns to
+       spare, instead of the registers that launch its inputs.
+     - low
+     - The specification gives the kit's figures, and the skew check holds
+       the registers that launch each single-port macro's inputs within
+       0.15 ns of its clock at the slow corner.
+     - yes
+     - * ``scripts/clock_skew.tcl`` with revision E (run 31)
+   * - E12
+     - The capture group's root looked up to 1,600 um away for its tap, with
+       no buffer and no check of where the group landed against the tree.
+     - low
+     - The search stops at 800 um, and the stage fails if the group lands
+       more than 0.15 ns, the tree's skew target, from the registers' mean
+       arrival in the tree.
+     - yes
+     - * E's tree stage (run 31: groups within 0.04 ns of the tree mean)
