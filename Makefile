@@ -174,20 +174,20 @@ project-checks: floorplan-check
 # floorplan and scan targets, scan shift and the four-state reset on the
 # netlist, stack traffic, slew, the hold-buffer share, clock skew and the
 # read-clock windows.
-# $(call layout_checks,LAYOUT FOLDER,REVISION,SIGN-OFF NAME,FLOORPLAN CHECK OPTION[,CONSTRAINTS REVISION,MAKE VARIABLES])
+# $(call layout_checks,LAYOUT FOLDER,REVISION,SIGN-OFF NAME,FLOORPLAN CHECK OPTION[,CONSTRAINTS REVISION,MAKE VARIABLES,ENVIRONMENT])
 define layout_checks
-openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/2_floorplan.def floorplan $(4)
-openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/4_place.def placed $(4)
+$(7) openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/2_floorplan.def floorplan $(4)
+$(7) openroad -exit -no_splash -python scripts/floorplan_check.py $(1)/4_place.def placed $(4)
 $(MAKE) scan-sim SCAN_NETLIST=$(1)/8_final.v $(6)
 $(MAKE) xcheck XCHECK_NETLIST=$(1)/8_final.v XCHECK_PLUSARGS=+stitched $(6)
 @mkdir -p $(BUILD)/reports
-openroad -exit -no_splash -python scripts/stack_traffic.py $(1)/8_final.def \
+$(7) openroad -exit -no_splash -python scripts/stack_traffic.py $(1)/8_final.def \
     $(BUILD)/reports/stack_traffic_$(2).rst --strict
-BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(1)/8_final.odb SLEW_REVISION=$(or $(5),C) SLEW_TARGET=0.8 \
+$(7) BUILD_DIR=$(CURDIR)/$(BUILD)/reports SLEW_ODB=$(1)/8_final.odb SLEW_REVISION=$(or $(5),C) SLEW_TARGET=0.8 \
     SLEW_SIGNOFF=$(BUILD)/signoff/$(3) SLEW_REPORT=$(BUILD)/reports/slew_nets_$(2).txt \
     $(call PNR_RUN,$(BUILD)/reports/slew_nets_$(2).log,scripts/slew_nets.tcl)
-openroad -exit -no_splash -python scripts/hold_share.py $(1)/8_final.def
-SKEW_DEF=$(1)/8_final.def SKEW_REVISION=$(or $(5),C) SKEW_OUT=$(REPORT_DIR)/clock_skew_$(2) \
+$(7) openroad -exit -no_splash -python scripts/hold_share.py $(1)/8_final.def
+$(7) SKEW_DEF=$(1)/8_final.def SKEW_REVISION=$(or $(5),C) SKEW_OUT=$(REPORT_DIR)/clock_skew_$(2) \
     $(call PNR_RUN,$(REPORT_DIR)/clock_skew_$(2).log,scripts/clock_skew.tcl)
 endef
 
@@ -217,11 +217,9 @@ project-checks-d: layout-d
 # background changes no output of C1 with the two faults it must catch. The
 # undecided proofs are listed in tests/formal/README.rst and are run with
 # tests/formal/e_memories.sh alone.
-project-checks-e: private export SRAM_MASTERS := $(E_MASTERS)
-project-checks-e: private export LMD_SRAM_MASTERS := $(E_MASTERS)
 project-checks-e: layout-e
-	$(MAKE) xcheck RTL_FILES="$(E_RTL_FILES)"
-	$(call layout_checks,$(FLOW_E),e,lmd_e,--revision E,E)
+	$(MAKE) xcheck RTL_FILES="$(E_RTL_FILES)" SRAM_MASTERS="$(E_MASTERS)"
+	$(call layout_checks,$(FLOW_E),e,lmd_e,--revision E,E,SRAM_MASTERS="$(E_MASTERS)",LMD_SRAM_MASTERS="$(E_MASTERS)")
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/4_place.def
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/8_final.def
 	sh tests/formal/e_memories.sh --proof background --reset async $(BUILD)/formal_e
@@ -432,13 +430,13 @@ power_units = POWER_DEF=$(1) POWER_ACTIVITY=$(2) POWER_OUT=$(CURDIR)/$(3) POWER_
 	    openroad -exit -no_splash -log $(3)/power_units.log scripts/power_units.tcl > /dev/null && \
 	    python3 scripts/power_units.py $(3) $(2)
 
-# $(call power_frame,LAYOUT FOLDER,OUT)
+# $(call power_frame,LAYOUT FOLDER,OUT[,MAKE VARIABLES,ENVIRONMENT])
 define power_frame
 	@mkdir -p $(2)
-	$(MAKE) --no-print-directory activity ACTIVITY_NETLIST=$(1)/8_final.v ACTIVITY_BENCH_FILES="$(FRAME_BENCH)" \
+	$(MAKE) --no-print-directory $(3) activity ACTIVITY_NETLIST=$(1)/8_final.v ACTIVITY_BENCH_FILES="$(FRAME_BENCH)" \
 	    ACTIVITY_BENCH_TOP=lmd_frame_tb ACTIVITY_PASS="FRAME PASS" ACTIVITY_FROM_PS=$(FRAME_FROM_PS) \
 	    ACTIVITY_PLUSARGS="+period_ns=6.25 +window_from_ps=$(FRAME_FROM_PS)" ACTIVITY_OUT=$(2)/activity
-	$(call power_units,$(1)/8_final.def,$(2)/activity/activity.tcl,$(2))
+	$(4) $(call power_units,$(1)/8_final.def,$(2)/activity/activity.tcl,$(2))
 endef
 
 power-frame-c: layout-c
@@ -448,10 +446,8 @@ power-frame-c1: layout-c1
 	$(call power_frame,$(FLOW_C1),$(REPORT_DIR)/power_frame_c1)
 power-frame-d: layout-d
 	$(call power_frame,$(FLOW_D),$(REPORT_DIR)/power_frame_d)
-power-frame-e: private export SRAM_MASTERS := $(E_MASTERS)
-power-frame-e: private export LMD_SRAM_MASTERS := $(E_MASTERS)
 power-frame-e: layout-e
-	$(call power_frame,$(FLOW_E),$(REPORT_DIR)/power_frame_e)
+	$(call power_frame,$(FLOW_E),$(REPORT_DIR)/power_frame_e,SRAM_MASTERS="$(E_MASTERS)",LMD_SRAM_MASTERS="$(E_MASTERS)")
 
 # $(call power_clocked,LAYOUT FOLDER,OUT)
 define power_clocked
