@@ -849,6 +849,144 @@ Balance your clock to D's own Liberty arcs: its mean insertion delay is
 75 ps shorter than C1's at the slow corner. The power figures and the
 supply straps' pitch are C1's, so budget D's supply as C1's.
 
+Revision E
+==========
+
+Revision E takes revision D's place: the same die, pins, pin order, layers
+and supply straps, checked by sign-off against D's routed layout, and the
+function of C1 in every cycle. Its memories differ, so its views
+(``views/E/``), clock tree, scan chains and power are its own. The pins are
+D's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - Port
+     - Edge
+     - Layer
+     - Position in D (um)
+   * - ``clk``, ``rst_n``, ``test_mode``
+     - south
+     - Metal2
+     - x = 1,065.12, 1,066.56, 1,068.00
+   * - ``scan_en``
+     - south
+     - Metal2
+     - x = 1,053.60
+   * - ``scan_in[7:0]``
+     - south
+     - Metal2
+     - x = 951.36 to 1,047.84
+   * - ``scan_out[7:0]``
+     - south
+     - Metal2
+     - x = 1,001.76 to 1,014.72
+   * - ``pix_valid``, ``pix_sof``, ``pix_eol``
+     - west
+     - Metal3
+     - y = 822.36 to 824.88
+   * - ``pix_data[15:0]``
+     - west
+     - Metal3
+     - y = 502.32 to 521.22
+   * - ``pix_data[31:16]``
+     - west
+     - Metal3
+     - y = 826.14 to 845.04
+   * - ``pt_ready``, ``pt_valid``
+     - east
+     - Metal3
+     - y = 190.68, 194.46
+   * - ``pt_data[63:0]``
+     - east
+     - Metal3
+     - y = 169.26 to 270.06
+
+E has 12 SRAM macros instead of D's 14. The chip's memory test serves
+two fewer, and none of them is reached from the block's ports: every BIST
+input is tied inactive inside the block, the delay inputs are tied to 1,
+and the write masks to all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Instance
+     - Kit cell
+     - Use
+   * - ``u_fetch.u_line_buffer.g_bank[0].u_bank.u_macro`` to ``g_bank[7]``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - line buffer, eight banks
+   * - ``u_out_fifo.u_low.u_macro``, ``u_out_fifo.u_high.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - output FIFO, low and high words
+   * - ``u_config.u_table.u_macro``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - row table, 512 entries
+   * - ``u_threshold.u_level.u_macro``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - background levels, 512 rows
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Macro pins
+     - Tie inside the block
+   * - ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+       ``A_BIST_CLK`` (and ``B_`` on the two-port cells)
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` (and ``B_``)
+     - all 0
+   * - ``A_DLY`` (and ``B_DLY``)
+     - 1, as the datasheet asks
+   * - ``A_BM``, the write mask
+     - all 1
+   * - ``B_BM`` of the two-port cells, whose port B only reads
+     - all 0
+
+The 512-deep cells are read in two cycles inside the block. The timing
+views leave out the block's internal multicycle paths, as the view writer
+does with every exception that names ``-through`` or ``-to``; no such path
+reaches a port. The figures below are from E's sign-off (run record 31):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision D
+     - Revision E
+   * - Mean clock arrival at the port registers, slow / typical / fast
+     - 1.559 / 0.990 / 0.668 ns
+     - 1.491 / 0.949 / 0.641 ns
+   * - Port register skew, slow corner
+     - 0.327 ns
+     - 0.275 ns
+   * - Worst setup slack, slow corner
+     - +0.076 ns
+     - +0.052 ns
+   * - Worst hold slack over 60 ps, fast corner
+     - +0.046 ns
+     - +0.061 ns
+   * - Worst transition, slow corner
+     - 0.591 ns
+     - 0.614 ns
+   * - Power, bench workload, typical corner
+     - 50.7 mW
+     - 45.2 mW
+   * - Power, a simulated 1080p frame, typical corner
+     - 19.4 mW
+     - 14.8 mW
+   * - Static IR drop inside the block
+     - 0.09%
+     - 0.09%
+
+Balance your clock to E's own Liberty arcs: its mean insertion delay is
+68 ps shorter than D's at the slow corner. E draws 5.4 mW less than D on
+the workload, so D's supply budget covers it.
+
 Changes from release 1.1
 ========================
 

@@ -476,3 +476,52 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 673,050, 673,598, 673,598, 688,044, 686,582, 689,552
+   * - 30a
+     - Revision E, row table on the north edge against the column,
+       background on the FIFO pair (``slot_east``)
+     - global route
+     - -1.28
+     - -6.29
+     - +0.04
+     - 0 (86 edges over adjusted capacity)
+     - n/a
+     - 636,972 (placed)
+   * - 30b
+     - Revision E, background in the north-east corner, row table on the
+       FIFO pair (``slot_north``)
+     - global route
+     - +0.03
+     - 0.00
+     - +0.02
+     - 0 (37 edges over adjusted capacity)
+     - n/a
+     - 635,994 (placed)
+   * - 31a
+     - 30b to GDS with capture groups, E's scan-enable tree and channel
+       ends at 30% (sign-off)
+     - GDS
+     - +0.057
+     - 0.00
+     - +0.076
+     - not read
+     - 4,695 (GDS merge of all five SRAM files; fixed)
+     - 668,752
+   * - 31b
+     - 31a with the review's fixes: two-cycle capture registers placed by
+       their loads, group tap within 800 um, post-route stage a check
+     - GDS; floorplan check failed (lower pixel channel's end 60.7%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 31c
+     - 31b with the channel ends at 20% (sign-off)
+     - GDS
+     - +0.052
+     - 0.00
+     - +0.061
+     - not read
+     - 0
+     - 668,723
