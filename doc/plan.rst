@@ -2585,9 +2585,10 @@ the two pixel channels, the stream receiver's registers gather there, and
 the spare cluster that D holds 30 um past each end stood in it too. In E's
 first placement these pockets were 71% to 91% full. E therefore holds each
 channel's spare cluster 100 um past the end, and covers each pocket with a
-placement blockage of 30% density, which the placement stage lifts after
+placement blockage of 20% density, which the placement stage lifts after
 global placement, because the detailed placer takes such a blockage as a
-full one. With 50% the lower pixel channel's pocket still came to 71%.
+full one. With 50% and 30% the lower pixel channel's pocket still came to
+71% and 60.7% (run record 31).
 
 E's two-cycle capture registers (``entry_q`` and ``stored_word``) are not
 fixed beside their macro's pins, as C's one-cycle capture registers are,
@@ -2706,10 +2707,10 @@ before E, line for line.
 
 E's macros take 10 x 702.83 x 136.97 + 416.64 x 191.34 + 784.48 x 191.34 =
 1,192,488 um2, 55,516 um2 less than D's. With C1's 563,380 um2 of cells
-the rows are filled to 68.2% at the floorplan, which the check measures
-on both arrangements laid out with C1's cells and E's macros. The real figure depends on
-E's netlist, whose wrappers and read timing change the cell area a little,
-and the tolerance of 1.5 points covers about 38,000 um2 either way.
+the rows are filled to 68.2% at the floorplan. E's own netlist has
+558,501 um2 of cells, 4,879 um2 fewer than C1's, and the check measures
+68.1% on E's floorplan (run record 31). The tolerance of 1.5 points
+covers about 38,000 um2 either way.
 
 Streets
 ~~~~~~~
@@ -2753,7 +2754,12 @@ figure (design review, D7). The check measures:
 * the FIFO channel, and the channel of any other facing pair,
 * every street that holds rows.
 
-At the floorplan stage the check reports these figures only.
+At the floorplan stage the check reports these figures only. A partial
+or soft placement blockage limits placement and leaves its rows in the
+measure, so the channel ends' 20% blockage (section Floorplan above) does not
+shrink them. On E's placed layout the regions are 51.5% and 48.3%, the
+channels 39% to 49%, the channel ends 19.4%, 58.5%, 48.1% and 15.0%, and
+the FIFO channel 56.5% (run record 31).
 
 Scan-enable leaves
 ~~~~~~~~~~~~~~~~~~

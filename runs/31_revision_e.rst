@@ -109,7 +109,7 @@ From sign-off, ``scripts/clock_skew.tcl`` with revision E,
      - 68.1%, 72.3%
      - 70.4%, 75.3%
    * - Regions after placement: open area, north band
-     - 51.3%, 48.4% of their rows
+     - 51.5%, 48.3% of their rows
      - 
    * - Channel ends after placement
      - 19.4%, 58.5%, 48.1%, 15.0%
