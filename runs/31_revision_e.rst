@@ -119,7 +119,14 @@ From sign-off, ``scripts/clock_skew.tcl`` with revision E,
      - C1's netlist, 38,484 placed cells
    * - Cell area, hold buffers
      - 668,723 um2, 780 hold buffers (1.19%)
-     - 689,552 um2, 1.81%
+     - 689,552 um2, 1,174 (1.81%)
+   * - Buffers by kind (``scripts/cell_breakdown.py``)
+     - 8,783, 100,186 um2 (15.0%): clock tree 978, reset tree 713,
+       scan-enable tree 772, channel ends 657, ports 102, hold 780, repairs
+       4,781
+     - 9,971, 116,569 um2 (16.9%): clock tree 1,166, reset and scan-enable
+       trees 1,561, channel ends 654, ports 104, SRAM inputs 3, hold 1,174,
+       repairs 5,309
    * - Wire length by layer (um)
      - Metal1 98,738, Metal2 543,550, Metal3 870,181, Metal4 373,969,
        Metal5 356,295, TopMetal1 36,078; 2,278,811 in all
