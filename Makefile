@@ -213,18 +213,21 @@ project-checks-d: layout-d
 
 # The project's own checks of revision E at E's floorplan thresholds, with
 # E's macro cells in every tool that reads them, the scan-enable leaf rule
-# on the placed and final layouts, and the decided proof that E's
-# background changes no output of C1 with the two faults it must catch. The
-# undecided proofs are listed in tests/formal/README.rst and are run with
-# tests/formal/e_memories.sh alone.
+# on the placed and final layouts, and the decided proofs that E's
+# background and row-table units change no output of C1 with the three
+# faults they must catch. The undecided proof is listed in
+# tests/formal/README.rst and is run with tests/formal/e_memories.sh alone.
 project-checks-e: layout-e
 	$(MAKE) xcheck RTL_FILES="$(E_RTL_FILES)" SRAM_MASTERS="$(E_MASTERS)"
 	$(call layout_checks,$(FLOW_E),e,lmd_e,--revision E,E,SRAM_MASTERS="$(E_MASTERS)",LMD_SRAM_MASTERS="$(E_MASTERS)")
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/4_place.def
 	openroad -exit -no_splash -python scripts/scan_enable_leaves.py $(FLOW_E)/8_final.def
 	sh tests/formal/e_memories.sh --proof background --reset async $(BUILD)/formal_e
+	sh tests/formal/e_memories.sh --proof table $(BUILD)/formal_e
+	sh tests/formal/e_memories.sh --proof recip $(BUILD)/formal_e
 	sh tests/formal/e_memories.sh --fault skip_row_end $(BUILD)/formal_e
 	sh tests/formal/e_memories.sh --fault table_late $(BUILD)/formal_e
+	sh tests/formal/e_memories.sh --fault capture_early $(BUILD)/formal_e
 
 clean:
 	rm -rf $(BUILD)/synth $(FLOW_OUT)

@@ -148,6 +148,19 @@ module e_background_miter (
         .th_resp (revision_th_resp), .bg_default_used (revision_bg_default_used)
     );
 
+`ifdef FREE_RESET_BG_VALID
+    // Reset bg_valid in both copies to one value that is free at the start
+    // and then held, so that reads are reachable a few cycles from reset
+    logic initial_bg_valid;
+
+    always_ff @(posedge clk) begin
+        initial_bg_valid <= initial_bg_valid;
+    end
+
+    assign reference.free_reset_bg_valid = initial_bg_valid;
+    assign revision.free_reset_bg_valid  = initial_bg_valid;
+
+`endif
     // Shared background content in revision E's order, row r at r. C1's
     // macro m address a is row 2a + m. C1's writes land at once, and E's
     // must follow them in order within the pending slots below.
@@ -464,6 +477,23 @@ module e_background_miter (
                 assert (revision.update_request);
             if (reference.read_request)
                 assert (revision.read_request);
+
+            // A skip waits at most one cycle behind a read, and a row end
+            // at most two behind a read and a skip. C1 writes a skip at
+            // once, so E owes it from the next cycle on.
+            if (reference.skip_request)
+                assert (revision.skip_request && revision.skip_row == reference.skip_row && since_skip == 5'd0);
+            if (revision.skip_request)
+                assert (since_skip <= 5'd1);
+            if (revision.skip_request && !reference.skip_request)
+                assert ((pending[0] && pending_row[0] == revision.skip_row)
+                     || (pending[1] && pending_row[1] == revision.skip_row));
+            if (revision.update_request)
+                assert (since_end <= 3'd3);
+            if (revision.update_request && !reference.update_request)
+                assert ((pending[0] && pending_row[0] == revision.update_row)
+                     || (pending[1] && pending_row[1] == revision.update_row));
+            assert (!(revision.read_issued && revision.capture_due));
         end
     end
 
@@ -472,7 +502,7 @@ module e_background_miter (
     // row's content until its first group.
     logic in_row;
 
-    assign in_row = go_seen && !cancel_since_go && reference.bg_valid;
+    assign in_row = go_seen && !cancel_since_go && reference.bg_valid && rst_n;
 
     always_comb begin
         if (started) begin

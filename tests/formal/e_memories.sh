@@ -107,7 +107,8 @@ prove() {
 failures=0
 if [ -z "$fault" ] && [ $all_faults = 0 ]; then
     if [ -z "$proofs" ]; then
-        proofs=$(python3 -c 'import sys, tomllib; print(" ".join(tomllib.load(open(sys.argv[1], "rb"))["proof"]))' "$spec")
+        proofs=$(python3 -c 'import sys, tomllib; proofs = tomllib.load(open(sys.argv[1], "rb"))["proof"]
+print(" ".join(name for name, proof in proofs.items() if not proof.get("fault_only")))' "$spec")
     fi
     for proof in $proofs; do
         for reset in $resets; do

@@ -209,6 +209,33 @@ module e_table_miter (
     assign reference_config.g_table[1].u_table.read_word = reference_word[1];
     assign revision_config.u_table.read_word = revision_word;
 
+    // Cut the reciprocal out of both copies and give them one free result.
+    // The recip proof shows that E's reciprocal gives C1's result when its
+    // clock, age and scale inputs are C1's and its depth is C1's at ages 2
+    // and 3, which is checked below. The free result is registered, as the
+    // reciprocal's is, because the reader turns an undriven variable into
+    // unknown bits that each reader gets anew.
+    (* anyseq *) logic [28:0] next_recip_scaled;
+    logic [28:0] recip_scaled;
+
+    always_ff @(posedge clk) begin
+        recip_scaled <= next_recip_scaled;
+    end
+
+    assign reference.u_recip.free_scaled = recip_scaled;
+    assign revision.u_recip.free_scaled  = recip_scaled;
+
+    always_comb begin
+        if (started) begin
+            assert (reference.setup_active == revision.setup_active);
+            assert (reference.u_recip.age == revision.u_recip.age);
+            assert (reference.u_recip.f_h == revision.u_recip.f_h);
+            assert (reference.u_recip.f_x == revision.u_recip.f_x);
+            if ((reference.u_recip.age == 5'd2) || (reference.u_recip.age == 5'd3))
+                assert (reference.u_recip.z == revision.u_recip.z);
+        end
+    end
+
     // The fetch engine's countdown and the stream receiver's write window
     logic [9:0] last_fetch_left;
     logic       last_row_go;
@@ -227,15 +254,8 @@ module e_table_miter (
             if (reference_row_go)
                 assume (fetch_left == 10'd0);
 
-            // Functional mode only. With scan_en free the reciprocal's
-            // induction was not closed, see the notes.
+            // Functional mode only
             assume (!scan_en);
-
-            // Take the seed table's output as equal for equal indexes. The
-            // solver gave the two identical lookups different values for
-            // one bit, which no netlist can do.
-            if (reference.u_recip.mantissa == revision.u_recip.mantissa)
-                assume (reference.u_recip.seed == revision.u_recip.seed);
 
             // The table is written only while no row is in setup
             if (tbl_wr_en)
@@ -309,20 +329,6 @@ module e_table_miter (
             assert (reference.s16_outside_q == revision.s16_outside_q);
             assert (reference.step_q == revision.step_q);
             assert (reference.step_over_q == revision.step_over_q);
-            assert (reference.u_recip.lead_q == revision.u_recip.lead_q);
-            assert (reference.u_recip.mantissa_q == revision.u_recip.mantissa_q);
-            assert (reference.u_recip.r_q == revision.u_recip.r_q);
-            assert (reference.u_recip.u_mult.a_q == revision.u_recip.u_mult.a_q);
-            assert (reference.u_recip.u_mult.b_q == revision.u_recip.u_mult.b_q);
-            assert (reference.u_recip.u_mult.part0_q == revision.u_recip.u_mult.part0_q);
-            assert (reference.u_recip.u_mult.part1_q == revision.u_recip.u_mult.part1_q);
-            assert (reference.u_recip.u_mult.part2_q == revision.u_recip.u_mult.part2_q);
-            assert (reference.u_recip.u_mult.high0_q == revision.u_recip.u_mult.high0_q);
-            assert (reference.u_recip.u_mult.high1_q == revision.u_recip.u_mult.high1_q);
-            assert (reference.u_recip.u_mult.high2_q == revision.u_recip.u_mult.high2_q);
-            assert (reference.u_recip.u_mult.low_carry_q == revision.u_recip.u_mult.low_carry_q);
-            assert (reference.u_recip.u_mult.low_q == revision.u_recip.u_mult.low_q);
-            assert (reference.u_recip.u_mult.product == revision.u_recip.u_mult.product);
 
             // Hold the lemmas of the schedule: E reads the entry of the row
             // in setup one cycle before C1, a setup never waits for the
