@@ -659,9 +659,10 @@ is the project's own check, which CI runs on the placed layout.
        faults are ones they expose: a write lost where a skip meets a row
        end, a capture a cycle early, the row-table read a cycle late.
      - yes
-     - * ``tests/formal/e_memories.sh``, background in the async reset
-         model and two of the three faults; the rest listed as undecided
-         or missed in ``tests/formal/README.rst``
+     - * ``tests/formal/e_memories.sh``: background in the async reset
+         model, row table in both, and the three faults; the background in
+         the edge reset model is listed as undecided in
+         ``tests/formal/README.rst``
    * - E3
      - "At most one skip and one row end a cycle" allows two writes in
        every cycle on one port, which no queue holds, while the pipeline
