@@ -525,3 +525,14 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 668,723
+   * - 32
+     - Release 1.7: ``make signoff`` from a clean checkout of 4f7b2af, all
+       seven revisions, then ``signoff run --release`` on each (sign-off;
+       A, B, B1, C, C1, D, E)
+     - GDS
+     - +0.583, +0.585, +0.585, +0.032, +0.012, +0.076, +0.052
+     - 0.00
+     - +0.068, +0.047, +0.042, +0.035, +0.039, +0.046, +0.061
+     - not read
+     - 0
+     - 673,050, 673,598, 673,598, 688,044, 686,582, 689,552, 668,723
