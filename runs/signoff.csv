@@ -84,3 +84,18 @@ lmd_d,setup_slack_ns,0.075823
 lmd_d,synth_cells,28119
 lmd_d,timed_endpoints,26687
 lmd_d,wire_length_um,2.56834e+06
+lmd_e,bench_row_cycles,129
+lmd_e,cell_area_um2,668723
+lmd_e,core_area_um2,2.57276e+06
+lmd_e,die_area_um2,2.71677e+06
+lmd_e,excepted_endpoints,350
+lmd_e,exceptions,9
+lmd_e,hold_slack_ns,0.060777
+lmd_e,max_delays_ns,6
+lmd_e,multicycles,3
+lmd_e,period_ns,6.25
+lmd_e,power_mw,45.2438
+lmd_e,setup_slack_ns,0.051984
+lmd_e,synth_cells,27990
+lmd_e,timed_endpoints,26152
+lmd_e,wire_length_um,2.27881e+06
