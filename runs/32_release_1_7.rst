@@ -54,9 +54,9 @@ Verdicts
      - SIGNOFF PASS, +0.076 / +0.046 ns, 50.65 mW
      - SIGNOFF PASS, 32 checks
    * - ``lmd_e`` (E)
-     - SIGNOFF PASS in the run that wrote its record, +0.052 / +0.061 ns,
-       45.24 mW; the main run not finished when this was written
-     - not finished when this was written
+     - SIGNOFF PASS, +0.052 / +0.061 ns, 45.24 mW, also in the run that
+       wrote its record
+     - SIGNOFF PASS, 32 checks
    * - Project checks
      - not finished when this was written
      -
