@@ -58,10 +58,10 @@ Verdicts
        wrote its record
      - SIGNOFF PASS, 32 checks
    * - Project checks
-     - not finished when this was written
-     -
-   * - Run time
-     - not finished when this was written
+     - not finished when this record was written (02:01, 4 h 25 min into
+       the run): A's, B's, B1's and C's checks, C's output-stage proof and
+       C1's layout checks had passed, with no failure in the log; C1's
+       gating proofs, D's and E's checks were still running
      -
 
 The run took longer than release 1.6's 97 minutes, with ``--release``
