@@ -245,8 +245,10 @@ State that is not a field:
      - ``camera_valid`` and ``table_complete`` at the frame's ``pix_sof``
    * - ``rows_done``
      - 1
-     - cleared at the ``pix_sof`` of an enabled frame, set when row 511 has
-       gone or been skipped, and at the ``pix_sof`` of a disabled frame
+     - cleared at the ``pix_sof`` of an enabled frame, set in the cycle after
+       row 511's decision, so a row-table header in the decision cycle is
+       refused and one in the next cycle passes, and set at the ``pix_sof``
+       of a disabled frame
    * - frame number
      - 0
      - 0 for the first frame after reset, then one more at every

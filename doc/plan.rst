@@ -274,8 +274,8 @@ It uses a coverage pointer ``E`` (0 to 512):
 * When a row-table packet is accepted and ``first`` <= ``E``, ``E`` becomes
   max(``E``, ``first`` + ``count``). If ``E`` is then 512,
   ``table_complete`` is set.
-* When a row-table packet whose header passed is rejected later, ``E`` is
-  set to 0.
+* When a row-table packet whose header passed is rejected later, or ended by
+  ``pix_eol`` on that header, ``E`` is set to 0.
 
 You must therefore send a table as packets in ascending order of entries,
 with no gaps, for example one packet of 512 entries or two of 256.
@@ -294,7 +294,8 @@ emits no record, and still sends its trailer with the disabled flag set.
 ``bg_valid`` is cleared by reset only. It is set when an enabled frame has
 written the background words of all 512 rows (processed or skipped), which
 happens at the write of row 511 when no row of the frame was cancelled. A
-frame samples ``bg_valid`` at its ``pix_sof``. While the sampled value is 0,
+frame samples ``bg_valid`` at its ``pix_sof``. A write in that cycle itself
+counts. While the sampled value is 0,
 the frame compares against ``bg_default`` and never reads the background
 macros, and its trailer has the background-default flag set. Row-table and
 camera packets do not change ``bg_valid``.
@@ -332,7 +333,7 @@ Reciprocal
    * ``r = (r * e) >> 17``, clamped to at most 2^18 - 1
 
 5. ``rr`` is ``r`` after the second step. It approximates
-   ``2^17 / (M / 2^15)`` to within one unit, and ``1 / Z`` in metres is
+   ``2^17 / (M / 2^15)`` to within 1.01 units, and ``1 / Z`` in metres is
    ``rr * 2^-(9 + p)``.
 
 The products are 16 x 18 and 18 x 18 bits and use one 18 x 18 unsigned
@@ -504,8 +505,8 @@ skipped since the previous go, the row goes exactly at ``F``, so rows of one
 source line are fetched back to back.
 
 A processed row ends no later than 160 cycles after its last fetch. After a
-cancel by line ``y`` + 4 the fetch engine takes the next row within 32
-cycles, so ``F`` for that row is at most 32 cycles after the cancel.
+cut in cycle ``X``, the next row goes no earlier than ``max(X, D + 1)`` and no
+later than ``max(X + 30, D + 40) + 32 k``.
 
 Skipped and cancelled rows
 --------------------------
@@ -795,7 +796,7 @@ next ``pix_sof``. Counts saturate at the largest value of their field.
      - rejected packets
    * - [13:8]
      - overruns
-     - late rows and rows cancelled by line ``y`` + 4
+     - late rows and the row that line ``y`` + 4 cuts while it fetches
    * - [7:5]
      - reserved
      - 0
@@ -818,7 +819,8 @@ next ``pix_sof``. Counts saturate at the largest value of their field.
 Every event is counted in the frame during which it happens, from the beat
 after the frame's ``pix_sof`` up to and including the next ``pix_sof``, so the
 early-``pix_sof`` error, a packet cut by ``pix_sof`` and the rows cancelled at
-``pix_sof`` count in the frame that ends there. Records discarded with a
+``pix_sof`` count in the frame that ends there. A short line 0 that ends on
+its own ``pix_sof`` beat counts in the new frame. Records discarded with a
 cancelled row are not counted as dropped.
 
 The three accepted flags follow the same rule. A packet counts as accepted in
@@ -858,8 +860,9 @@ Output FIFO and back-pressure
 
 The FIFO holds 256 entries in two RM_IHPSG13_2P_256x32 banks (low and high
 32 bits of a record), written on port A and read on port B. ``free`` is the
-number of unoccupied entries. Behind it a two-entry output stage drives the
-point port.
+number of unoccupied entries. Up to four words wait behind it on their way to
+the point port: the macros' read output and three registers, the last two of
+which form the output stage.
 
 * A record is written when ``free`` >= 2. Otherwise it is dropped and counted
   for its own frame.

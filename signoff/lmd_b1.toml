@@ -70,7 +70,7 @@ reason = "the outside reset is asserted asynchronously and released through two-
 [[coverage.exclude]]
 module = "lmd_row_setup"
 text = ["end else if (age == AGE_DECIDE) begin", "end else if ((state == ST_HOLD) && (age == AGE_LAST_HOLD)) begin"]
-reason = "setup starts when fetch_left is 28 or less, and fetch_left only counts down or is cleared, so the fetch engine is always ready at the decision 26 cycles later and the hold state is never entered"
+reason = "setup starts when fetch_left is 28 or less, and fetch_left only counts down or is cleared, so the fetch engine is always ready at the decision 27 cycles later and the hold state is never entered"
 
 [power]
 workload = "test=workload"
