@@ -6,6 +6,8 @@ THREADS  ?= 8
 SDC      := constraints/lmd.sdc
 FLOW_OUT := $(BUILD)/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRC_A := $(BUILD)/src_a
+FROZEN_RTL := $(patsubst $(SRC_A)/%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 export FLOW_DIR   := $(CURDIR)/flow
 export BUILD_DIR  := $(CURDIR)/$(FLOW_OUT)
@@ -16,7 +18,7 @@ export LMD_SLOT_DIE ?=
 export LMD_PIN_ORDER_DEF ?=
 export HOOK_DIR   := $(CURDIR)/tools/hooks
 
-.PHONY: all ci ci-flow synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
+.PHONY: all ci ci-flow sources-a synth floorplan pdn place cts groute droute post-route finish gds views views-update picture \
         signoff signoff-b eco-b sources-b1 synth-b1 eco-b1 sources-c synth-c place-c groute-c layout-c sources-c1 synth-c1 place-c1 cts-c1 groute-c1 layout-c1 place-d cts-d groute-d layout-d sources-e synth-e place-e cts-e groute-e layout-e project-checks-e project-checks-c1 project-checks-d project-checks project-checks-c early ci-flow floorplan-check clock-skew clean FORCE
 
 all: gds
@@ -103,6 +105,7 @@ early: $(FLOW_OUT)/4_place.odb
 # with its checks, and equivalence of the placed netlist
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
+	$(MAKE) sources-a
 	signoff run signoff/lmd.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-function
 	$(MAKE) sources-b1
 	signoff run signoff/lmd_b1.toml --only design,bench --out $(BUILD)/signoff/ci-function-b1
@@ -250,18 +253,23 @@ $(FLOW_B)/8_final.gds: $(FLOW_B)/8_final.odb flow/gds.py
 signoff-b: eco-b
 	signoff run signoff/lmd_b.toml
 
-# A later revision's sources: the frozen RTL, model and testbench copied
-# into the build folder with the revision's patch applied
-FROZEN_SOURCES := $(RTL_FILES) model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv
+# A revision's sources: the frozen RTL, model and testbench copied into the
+# build folder with revision A's patch and the revision's own applied
+FROZEN_SOURCES := $(FROZEN_RTL) model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv
+A_SOURCES := $(addprefix $(SRC_A)/,$(FROZEN_SOURCES))
+sources-a: $(A_SOURCES)
+$(A_SOURCES) &: $(FROZEN_SOURCES) eco/a.patch
+	@sh scripts/revision_sources.sh eco/a.patch $(SRC_A) $(FROZEN_SOURCES)
+
 SRC_B1 := $(BUILD)/src_b1
 sources-b1: FORCE
-	@sh scripts/revision_sources.sh eco/b1.patch $(SRC_B1) $(FROZEN_SOURCES)
+	@sh scripts/revision_sources.sh "eco/a.patch eco/b1.patch" $(SRC_B1) $(FROZEN_SOURCES)
 
 # Revision B1: the RTL with the trailer flags, synthesized apart for the
 # metal-only ECO on revision B
 SYNTH_B1 := $(BUILD)/synth_b1/$(TOP).v
 synth-b1: sources-b1
-	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_FILES="$(addprefix $(SRC_B1)/,$(RTL_FILES))"
+	$(MAKE) --no-print-directory $(SYNTH_B1) SYNTH_DIR=$(BUILD)/synth_b1 RTL_FILES="$(addprefix $(SRC_B1)/,$(FROZEN_RTL))"
 
 # Revision B1: a metal-only ECO on revision B's routed layout. The changed
 # registers' cones of B1's RTL are mapped onto the spare types, given
@@ -309,11 +317,11 @@ $(FLOW_B1)/8_final.gds: $(FLOW_B1)/8_final.odb flow/gds.py
 SRC_C := $(BUILD)/src_c
 SYNTH_C_DIR := $(BUILD)/synth_c
 FLOW_C := $(BUILD)/flow_c
-C_RTL_FILES = $(addprefix $(SRC_C)/,$(RTL_FILES))
+C_RTL_FILES = $(addprefix $(SRC_C)/,$(FROZEN_RTL))
 C_MAKE = LMD_REVISION=C $(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_C_DIR) RTL_FILES="$(C_RTL_FILES)" \
     FLOW_OUT=$(FLOW_C) LMD_OUTLINE_DEF=$(CURDIR)/$(FLOW_B)/8_final.def
 sources-c: FORCE
-	@sh scripts/revision_sources.sh eco/c.patch $(SRC_C) $(FROZEN_SOURCES)
+	@sh scripts/revision_sources.sh "eco/a.patch eco/c.patch" $(SRC_C) $(FROZEN_SOURCES)
 synth-c: sources-c
 	$(C_MAKE) $(SYNTH_C_DIR)/$(TOP).v
 place-c: synth-c $(FLOW_B)/8_final.odb
@@ -329,11 +337,11 @@ layout-c: synth-c $(FLOW_B)/8_final.odb
 SRC_C1 := $(BUILD)/src_c1
 SYNTH_C1_DIR := $(BUILD)/synth_c1
 FLOW_C1 := $(BUILD)/flow_c1
-C1_RTL_FILES = $(addprefix $(SRC_C1)/,$(RTL_FILES))
+C1_RTL_FILES = $(addprefix $(SRC_C1)/,$(FROZEN_RTL))
 C1_MAKE = LMD_REVISION=C LMD_CLOCK_TREE=power $(MAKE) --no-print-directory SYNTH_DIR=$(SYNTH_C1_DIR) \
     RTL_FILES="$(C1_RTL_FILES)" FLOW_OUT=$(FLOW_C1) LMD_OUTLINE_DEF=$(CURDIR)/$(FLOW_B)/8_final.def
 sources-c1: FORCE
-	@sh scripts/revision_sources.sh "eco/c.patch eco/c1.patch" $(SRC_C1) $(FROZEN_SOURCES)
+	@sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch" $(SRC_C1) $(FROZEN_SOURCES)
 synth-c1: sources-c1
 	$(C1_MAKE) $(SYNTH_C1_DIR)/$(TOP).v
 place-c1: synth-c1 $(FLOW_B)/8_final.odb
@@ -371,7 +379,7 @@ SYNTH_E_DIR := $(BUILD)/synth_e
 E_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_e.json"))["files"]))')
 E_NEW_FILES := rtl/lmd_sram_1p_512x32.sv rtl/lmd_sram_1p_512x64.sv
 sources-e: FORCE
-	@sh scripts/revision_sources.sh "eco/c.patch eco/c1.patch eco/e.patch" $(SRC_E) $(FROZEN_SOURCES) $(E_NEW_FILES)
+	@sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch eco/e.patch" $(SRC_E) $(FROZEN_SOURCES) $(E_NEW_FILES)
 
 # E's layout takes D's die and pins from D's routed layout and E's own
 # rules of the layout. E_FLOORPLAN picks where the row-table and background

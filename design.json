@@ -1,27 +1,27 @@
 {
   "top": "lmd",
   "files": [
-    "rtl/lmd_pkg.sv",
-    "rtl/lmd_sram_2p_256x32.sv",
-    "rtl/lmd_sram_1p_256x32.sv",
-    "rtl/lmd_sram_1p_256x64.sv",
-    "rtl/lmd_clock_gate.sv",
-    "rtl/lmd_reset_sync.sv",
-    "rtl/lmd_stream_rx.sv",
-    "rtl/lmd_config.sv",
-    "rtl/lmd_setup_mult.sv",
-    "rtl/lmd_recip.sv",
-    "rtl/lmd_row_setup.sv",
-    "rtl/lmd_line_buffer.sv",
-    "rtl/lmd_lane.sv",
-    "rtl/lmd_fetch_engine.sv",
-    "rtl/lmd_fetch.sv",
-    "rtl/lmd_ridge_column.sv",
-    "rtl/lmd_ridge.sv",
-    "rtl/lmd_threshold.sv",
-    "rtl/lmd_extract.sv",
-    "rtl/lmd_out_fifo.sv",
-    "rtl/lmd.sv"
+    "build/src_a/rtl/lmd_pkg.sv",
+    "build/src_a/rtl/lmd_sram_2p_256x32.sv",
+    "build/src_a/rtl/lmd_sram_1p_256x32.sv",
+    "build/src_a/rtl/lmd_sram_1p_256x64.sv",
+    "build/src_a/rtl/lmd_clock_gate.sv",
+    "build/src_a/rtl/lmd_reset_sync.sv",
+    "build/src_a/rtl/lmd_stream_rx.sv",
+    "build/src_a/rtl/lmd_config.sv",
+    "build/src_a/rtl/lmd_setup_mult.sv",
+    "build/src_a/rtl/lmd_recip.sv",
+    "build/src_a/rtl/lmd_row_setup.sv",
+    "build/src_a/rtl/lmd_line_buffer.sv",
+    "build/src_a/rtl/lmd_lane.sv",
+    "build/src_a/rtl/lmd_fetch_engine.sv",
+    "build/src_a/rtl/lmd_fetch.sv",
+    "build/src_a/rtl/lmd_ridge_column.sv",
+    "build/src_a/rtl/lmd_ridge.sv",
+    "build/src_a/rtl/lmd_threshold.sv",
+    "build/src_a/rtl/lmd_extract.sv",
+    "build/src_a/rtl/lmd_out_fifo.sv",
+    "build/src_a/rtl/lmd.sv"
   ],
   "inc": [],
   "clocks": [
@@ -39,9 +39,9 @@
   "bench": {
     "top": "lmd_tb",
     "files": [
-      "model/lmd_model_pkg.sv",
-      "tb/lmd_tb_pkg.sv",
-      "tb/lmd_tb.sv"
+      "build/src_a/model/lmd_model_pkg.sv",
+      "build/src_a/tb/lmd_tb_pkg.sv",
+      "build/src_a/tb/lmd_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -63,7 +63,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/lmd_model_pkg.sv",
+  "model": "build/src_a/model/lmd_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

@@ -839,10 +839,21 @@ enabled one does. Reset clears the flags, and since the frame that runs at
 reset sends no trailer, a packet accepted before reset never shows in any
 trailer.
 
+Revision A's RTL and testbench are the frozen sources with ``eco/a.patch``
+applied to a copy in the build folder (``make sources-a``), and every later
+revision's patches apply after it. In the patch the receiver and row setup
+send the stream-error and overrun events as a count of up to two a cycle
+(``ev_stream_error`` and ``ev_overrun`` are two bits wide), so that two
+events of one frame in one cycle both count and no event waits for a later
+cycle, where it could merge with another or count in the next frame. The
+patch also adds cases of two events in one cycle to the testbench's runs
+``stream_errors`` and ``same_cycle``.
+
 The frozen sources (the RTL, the reference model and the testbench) have no
 flags. Revision B1's change to all three is the patch ``eco/b1.patch``, which
-``make sources-b1`` applies to a copy in the build folder, and revision B1
-is synthesized, simulated, proved and signed off from that copy alone.
+``make sources-b1`` applies after ``eco/a.patch`` to a copy in the build
+folder, and revision B1 is synthesized, simulated, proved and signed off
+from that copy alone.
 
 .. list-table::
    :header-rows: 1
@@ -1342,7 +1353,8 @@ Revision B1 is revision B with the trailer flags (`Status trailer`_), made
 as a metal-only ECO on revision B's routed layout: the same cells in the
 same places, fill included, with only the wires of Metal1 to Metal3 and
 the vias between them changed. ``make eco-b1`` runs these steps from B1's
-copy of the frozen sources with ``eco/b1.patch`` applied:
+copy of the frozen sources with ``eco/a.patch`` and ``eco/b1.patch``
+applied:
 
 #. B1's copy of the RTL is synthesized by the same script as A's.
 #. ``scripts/eco_cones.py`` simulates revision B's routed netlist and the
@@ -1409,8 +1421,8 @@ do not shorten with the block's clock, and the cycle budgets stay in cycles
 ``make layout-c`` builds C with the same stage scripts as A, which choose by
 the revision (``LMD_REVISION=C``) where C differs: the constraints, the die
 and pins taken from B's routed DEF, the read clocks, the capture and port
-registers' places and the point port's clock. C's RTL is the frozen RTL with
-``eco/c.patch`` applied to a copy (``make sources-c``).
+registers' places and the point port's clock. C's RTL is A's with
+``eco/c.patch`` applied after ``eco/a.patch`` to a copy (``make sources-c``).
 
 Read clocks
 -----------
@@ -1509,7 +1521,7 @@ register, its registered copy:
 Every latency, the read issue, ``free`` and every word on ``pt_data`` (also
 while ``pt_valid`` is low) are the frozen stage's in every cycle. A proof by
 induction of C's module against the frozen one shows it (``tests/formal``),
-and the locked testbench runs unchanged on C's RTL. The stage grows from 196
+and the testbench runs unchanged on C's RTL. The stage grows from 196
 to 331 flops.
 
 The placement stage fixes the 65 head registers and their port buffers at
@@ -1573,8 +1585,8 @@ Revision C1 is revision C with more clock gating. It keeps C's function,
 limits, outline and pins, and every output bit (``pt_valid``, ``pt_data``
 and ``scan_out``) is C's in every cycle after reset, whether a record is
 offered or not. Its RTL is C's with ``eco/c1.patch`` applied after
-``eco/c.patch`` (``make sources-c1``), and the locked testbench judges it as
-it judges C.
+``eco/a.patch`` and ``eco/c.patch`` (``make sources-c1``), and the
+testbench judges it as it judges C.
 
 Clock gating
 ------------
@@ -1777,8 +1789,8 @@ Revision D
 Revision D is revision C1 in a smaller slot of the chip. It has C1's
 function, tests and limits, with the slot's die added to the limits, and
 every edge keeps C1's pins in C1's order, so only the outline, the
-floorplan and the pins' places are new. Its RTL is C1's (``eco/c.patch``,
-then ``eco/c1.patch``), and ``make place-d`` and ``make layout-d`` lay it
+floorplan and the pins' places are new. Its RTL is C1's (``eco/a.patch``,
+``eco/c.patch``, then ``eco/c1.patch``), and ``make place-d`` and ``make layout-d`` lay it
 out with the same stage scripts, given the slot's die (``LMD_SLOT_DIE``)
 and the arrangement ``slot_column`` (``LMD_FLOORPLAN``). The floorplan stage
 reads the pin order from C1's routed DEF.
@@ -2060,10 +2072,10 @@ RM_IHPSG13_1P_512x32 macro instead of two RM_IHPSG13_1P_256x32, and the
 background levels are one RM_IHPSG13_1P_512x64 instead of two
 RM_IHPSG13_1P_256x64. E keeps C1's function, so every output bit
 (``pt_valid``, ``pt_data`` and ``scan_out``) is C1's in every cycle after
-reset, whether a record is offered or not, and the locked testbench judges
-E as it judges C1. It takes D's slot with D's pins and pin order. Its RTL is
-C1's with ``eco/e.patch`` applied after ``eco/c.patch`` and
-``eco/c1.patch`` (``make sources-e``). The patch adds a wrapper for each new
+reset, whether a record is offered or not, and the testbench judges E as
+it judges C1. It takes D's slot with D's pins and pin order. Its RTL is
+C1's with ``eco/e.patch`` applied after ``eco/a.patch``, ``eco/c.patch``
+and ``eco/c1.patch`` (``make sources-e``). The patch adds a wrapper for each new
 macro (``lmd_sram_1p_512x32``, ``lmd_sram_1p_512x64``) and changes the
 configuration, row setup and threshold units only.
 

@@ -142,12 +142,12 @@ Revision B1: trailer flags of the packet types accepted in each frame
      input  logic        frame_sof,
 @@ -18,6 +20,7 @@
      input  logic        bg_default_used,
-     input  logic        ev_stream_error,
+     input  logic [1:0]  ev_stream_error,
      input  logic        ev_rejected_packet,
 +    input  logic [2:0]  ev_accepted_packet,
      input  logic        row_go,
      input  logic        row_skip,
-     input  logic        ev_overrun,
+     input  logic [1:0]  ev_overrun,
 @@ -130,6 +133,7 @@
      logic [5:0]  wait_overruns;
      logic        wait_default;

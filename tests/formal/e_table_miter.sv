@@ -104,7 +104,7 @@ module e_table_miter (
     logic [4:0]  reference_row_w;
     logic        reference_row_skip;
     logic [8:0]  reference_skip_index;
-    logic        reference_ev_overrun;
+    logic [1:0]  reference_ev_overrun;
     logic        reference_row_cancel;
     logic        reference_rows_done;
 
@@ -132,7 +132,7 @@ module e_table_miter (
     logic [4:0]  revision_row_w;
     logic        revision_row_skip;
     logic [8:0]  revision_skip_index;
-    logic        revision_ev_overrun;
+    logic [1:0]  revision_ev_overrun;
     logic        revision_row_cancel;
     logic        revision_rows_done;
 
