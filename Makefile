@@ -58,8 +58,8 @@ $(eval $(call stage,4_place,$(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/s
 $(eval $(call stage,5_cts,$(FLOW_COMMON) flow/cts.tcl flow/read_clocks.tcl flow/capture_groups.tcl flow/clock_procs.tcl flow/fanout_tree.tcl flow/channel_cells.tcl $(FLOW_OUT)/4_place.odb,cts.tcl))
 $(eval $(call stage,6_groute,$(FLOW_COMMON) flow/groute.tcl flow/channel_cells.tcl $(FLOW_OUT)/5_cts.odb,groute.tcl))
 $(eval $(call stage,7_droute,$(FLOW_COMMON) flow/droute.tcl $(FLOW_OUT)/6_groute.odb,droute.tcl))
-# Only the power tree's flow reads the routed tree's read-clock stage
-POST_ROUTE_TREE := $(if $(filter power,$(LMD_CLOCK_TREE)),flow/read_clock_eco.tcl flow/clock_procs.tcl)
+# Only the flows of revisions C to E read the routed tree's read-clock stage
+POST_ROUTE_TREE := $(if $(filter C E,$(LMD_REVISION)),flow/read_clock_eco.tcl flow/clock_procs.tcl)
 $(eval $(call stage,7_post,$(FLOW_COMMON) flow/post_route.tcl flow/repair_round.tcl $(POST_ROUTE_TREE) $(FLOW_OUT)/7_droute.odb,post_route.tcl))
 $(eval $(call stage,8_final,$(FLOW_COMMON) flow/finish.tcl $(FLOW_OUT)/7_post.odb,finish.tcl))
 

@@ -1462,17 +1462,21 @@ therefore takes its read clock ahead of its capture registers:
 
 The window holds at the slow corner against the earliest and the latest of
 each macro's capture registers, which are the ends of the timed paths from
-its read-data pins. The clock-tree stage (``flow/read_clocks.tcl``) hangs
-each of the 14 read clock pins (``B_CLK`` of the ten two-port macros,
-``A_CLK`` of the row table and background macros) on a buffer of its own,
-driven from the tree net whose arrival puts the macro a third of the way
-into the window from its early end, and stops if none falls inside it. The
-aim is off the middle because the routed tree runs the capture registers'
-branches about 0.15 ns further ahead than that stage's estimate (run
-record 20). Only nets that reach the clock port through buffers alone are
-taken, so that no macro runs on a gated clock. The write ports stay where
-the tree put them. The clock skew check fails a layout whose read clock is
-outside the window.
+its read-data pins. The clock-tree stage (``flow/read_clocks.tcl``) gives
+the capture registers of each of the ten two-port macros a capture group
+of their own and hangs the macro's ``B_CLK`` on it, as E's tree stage
+does (section Revision E, Clock tree). It hangs the ``A_CLK`` pin of each
+row-table and background macro on a buffer of its own, driven from the
+tree net whose arrival puts the macro a third of the way into the window
+from its early end, and stops if none falls inside it. The aim is off the
+middle because the routed tree runs the capture registers' branches about
+0.15 ns further ahead than that stage's estimate (run record 20). Only
+nets that reach the clock port through buffers alone are taken, so that no
+macro runs on a gated clock, and no tap goes on a capture group's net. The
+write ports stay where the tree put them. After routing, the read-clock
+stage of C1 (section Clock tree for power) measures the leads and moves
+the single-port macros' taps into the window. The clock skew check fails a
+layout whose read clock is outside the window.
 
 The capture registers of the line buffer are fixed at their pins as in A.
 Those of the other macros (the output FIFO's read register, the row table's
@@ -1764,9 +1768,10 @@ These registers stay on the free clock:
 Clock tree for power
 --------------------
 
-C1's tree is built as C's, with one change: the clock-tree stage clusters
-sinks over up to 120 um instead of 60 um, still at most eight to a leaf
-buffer, so that leaves are fuller and fewer. On C's placement this cut the
+C1's tree is built as C's, with two changes. Its two-port macros keep a
+read-clock buffer each rather than a capture group, and the clock-tree
+stage clusters sinks over up to 120 um instead of 60 um, still at most
+eight to a leaf buffer, so that leaves are fuller and fewer. On C's placement this cut the
 tree's power from 14.5 to 12.5 mW, and 90 um and 150 um drew more (run
 record 25). The fanout limit of 8 and the 150 ps clock-pin slew at typical
 hold as in C. Each gate is placed by its sinks and gets its own subtree,
@@ -1774,9 +1779,10 @@ which the tree balances against the free leaves.
 
 A wider cluster spreads the arrivals of a bank's capture registers, and the
 read-clock taps that the clock-tree stage picks from placement estimates
-do not all hold on the routed wires. After routing, C1's flow therefore
-measures every macro's read-clock lead as the skew check does and moves
-taps until all 14 are inside the window: first the leaf buffers that drive
+do not all hold on the routed wires. After routing, the flows of C, C1
+and D therefore measure every macro's read-clock lead as the skew check
+does and move taps until all 14 are inside the window, where a macro on
+its capture group is only checked: first the leaf buffers that drive
 only far capture registers, then each macro's first read-clock buffer,
 then the size of the buffer that drives the macro pin. A tap goes only on a
 free tree net driven by an ``sg13g2_buf_8`` or larger, within 800 um and

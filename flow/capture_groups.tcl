@@ -1,10 +1,10 @@
 # Capture groups of the read clocks
 
-# Revision E clocks the capture registers of each two-port macro from a
-# subtree of their own, and takes the macro's read clock from that subtree.
-# The tree stage had left one bank's 32 capture registers on up to 22
-# leaves shared with other cells, and D's routed tree spread them over
-# 0.28 ns against a window 0.25 ns wide. The registers are cut into leaves
+# Revisions C, D and E clock the capture registers of each two-port macro from
+# a subtree of their own, and take the macro's read clock from that
+# subtree. The tree stage had left one bank's 32 capture registers on up to
+# 22 leaves shared with other cells, and D's routed tree spread them over
+# 0.28 to 0.42 ns against a window 0.25 ns wide. The registers are cut into leaves
 # of eight along the longer side of their box, and every buffer stands at
 # the middle of what it drives, so that the registers arrive together. Up
 # to 32 registers hang on one root that drives their leaves directly,

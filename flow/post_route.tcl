@@ -18,10 +18,11 @@ set_dont_use $lmd_dont_use
 lmd_repair_round 7_post_round1 0.03 25 0.3
 lmd_macro_pin_round 7_post_pins 0.45
 
-# Revision C1 takes its read clocks to the taps that the routed tree calls
-# for, and then repairs hold again, since a macro clocked later takes hold
-# from its address and data pins
-if {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"} {
+# Revisions C to E take their read clocks to the taps that the routed tree
+# calls for, and then repair hold again, since a macro clocked later takes
+# hold from its address and data pins. The tree stage's estimates can miss
+# the routed leads by 0.4 ns on C's tree as on C1's (run record 33).
+if {[info exists ::env(LMD_REVISION)] && $::env(LMD_REVISION) in {C E}} {
     source $::env(FLOW_DIR)/read_clock_eco.tcl
     lmd_repair_round 7_post_round2 0.03 25 0
     lmd_macro_pin_round 7_post_pins2 0.45

@@ -448,9 +448,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
                 set on_group 1
             }
         }
-        if {$head eq "" && [lmd_rules_e] && $on_group} {
-            # Revision E's read clock hangs on its capture group, whose lead
-            # the tree stage set; this stage only checks it
+        if {$head eq "" && $on_group} {
+            # A read clock on its capture group (revisions D and E) keeps
+            # the place that the tree stage set; this stage only checks it
             puts "read_clock_eco: $inst_name keeps its place on its capture group"
             continue
         }
@@ -713,4 +713,58 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[llength $moved_leaves] + [llength $moved_heads] + $resized == 0} {
         error "read_clock_eco: pass $pass changed nothing and left $outside read clocks outside the window"
     }
+}
+
+# Revision D: the gates between a single-port macro's read data and a
+# capture register whose setup still misses go to the nearest free sites
+# beside the register, at most two a path. The placement stage fixes the
+# row table's entry registers near the macros' pins, but the placer can
+# leave their gates 90 um away, on a path that has no slack for the detour.
+if {$read_slot_rules} {
+    lmd_extract read_clock_eco_gates
+    set paths {}
+    foreach pin $read_pins {
+        if {[[$pin getMTerm] getName] ne "A_CLK"} continue
+        set inst_name [string map {\\ ""} [[$pin getInst] getName]]
+        set outputs {}
+        foreach output [get_pins -of_objects [sta::find_instance $inst_name] -filter "direction == output"] {
+            if {[string match "A_DOUT*" [get_name $output]]} {
+                lappend outputs $output
+            }
+        }
+        foreach path_end [find_timing_paths -from $outputs -path_delay max -slack_max 0.0 \
+                -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set register [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+            set gates {}
+            foreach path_pin [lrange [[$path_end path] pins] 1 end] {
+                set gate [sta::sta_to_db_inst [$path_pin instance]]
+                if {[[$gate getMaster] isBlock]} break
+                if {$gate ni $gates} {
+                    lappend gates $gate
+                }
+            }
+            if {[llength $gates] <= 2} {
+                lappend paths [list $inst_name [get_property $path_end slack] $register $gates]
+            }
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    set movable {}
+    foreach path $paths {
+        lassign $path inst_name slack register gates
+        foreach gate $gates {
+            if {$gate in $movable} continue
+            set spot [lmd_eco_free_spot $register [$gate getMaster]]
+            if {![llength $spot]} continue
+            lassign $spot x y orient
+            $gate setLocation $x $y
+            $gate setOrient $orient
+            $gate setPlacementStatus PLACED
+            lappend movable $gate
+            puts [format "read_clock_eco: %s, %.3f ns, %s beside %s" $inst_name $slack [$gate getName] [$register getName]]
+        }
+    }
+    lmd_eco_route read_clock_eco_gates $movable
+    puts "read_clock_eco: [llength $movable] read-path gates moved beside their registers"
 }

@@ -14,11 +14,10 @@ set read_reach 250.0
 # shallower power tree, whose levels lie further apart, also a pair of them
 set read_vias {buffer}
 set read_via_delays {0.13}
-set read_window_only 0
-if {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"} {
+set read_power_tree [expr {[info exists ::env(LMD_CLOCK_TREE)] && $::env(LMD_CLOCK_TREE) eq "power"}]
+if {$read_power_tree} {
     set read_vias {buffer pair}
     set read_via_delays {0.13 0.26}
-    set read_window_only 1
 }
 
 # Revision D puts each read-clock buffer beside the driver of the net that
@@ -35,17 +34,25 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/clock_procs.tcl
 
+# Read clock pins of the macros. Revisions C, D and E build capture groups
+# for the two-port macros, which place those read clocks themselves, and
+# C's and D's single-port macros keep a tap each. C1's layout keeps a tap a
+# macro, which its routed stage brings inside the window.
+set read_pins [lmd_read_clock_pins $block]
+if {[lmd_rules_e] || $read_tap_at_driver || !$read_power_tree} {
+    source $::env(FLOW_DIR)/capture_groups.tcl
+    set single_port_pins {}
+    foreach pin $read_pins {
+        if {[[$pin getMTerm] getName] ne "B_CLK"} {
+            lappend single_port_pins $pin
+        }
+    }
+    set read_pins $single_port_pins
+}
+
 # Free clock nets of the tree with their driver's arrival and place
 set tree_nets [lmd_free_tree_nets $block]
 puts "read_clocks: [llength $tree_nets] free tree nets"
-
-# Read clock pins of the macros. Revision E builds capture groups instead,
-# which place every read clock themselves.
-set read_pins [lmd_read_clock_pins $block]
-if {[lmd_rules_e]} {
-    source $::env(FLOW_DIR)/capture_groups.tcl
-    set read_pins {}
-}
 
 set moved 0
 set buffered 0
@@ -69,8 +76,17 @@ foreach pin $read_pins {
     set low [expr {$latest - $read_lead_max}]
     set high [expr {$earliest - $read_lead_min}]
     set goal [expr {$low + ($high - $low) / 3.0}]
+
+    # Only a tap inside the window is taken. Where the capture registers
+    # spread wider than the window, the power tree's routed stage moves the
+    # leaves of the far ones, so the tap nearest the goal is taken here and
+    # that stage must bring the lead inside.
+    set window_only 1
     if {$low > $high} {
         puts [format "read_clocks: %s capture registers spread %.3f ns, over the window" $inst_name [expr {$latest - $earliest}]]
+        if {$read_power_tree} {
+            set window_only 0
+        }
     }
 
     # Pick the tree net whose arrival through a buffer of the macro's own
@@ -89,9 +105,10 @@ foreach pin $read_pins {
             set distance [expr {abs($net_x - $pin_x) + abs($net_y - $pin_y)}]
             if {$distance > $reach} continue
             if {[lmd_net_loads $net] + 1 > 8} continue
+            if {[string match capture_group_* [$net getName]]} continue
             foreach via $read_vias delay $read_via_delays {
                 set estimate [expr {$arrival + $delay + 0.0001 * $distance}]
-                if {$read_window_only && ($estimate < $low || $estimate > $high)} continue
+                if {$window_only && ($estimate < $low || $estimate > $high)} continue
                 set error [expr {$estimate > $goal ? 3.0 * ($estimate - $goal) : $goal - $estimate}]
                 if {$error < $best_error} {
                     set best_error $error
@@ -112,7 +129,7 @@ foreach pin $read_pins {
         error "read_clocks: no tree net with a free load within [expr {4 * $read_reach}] um of $inst_name"
     }
     lassign $best net via estimate
-    if {$estimate < $low || $estimate > $high} {
+    if {$window_only && ($estimate < $low || $estimate > $high)} {
         error [format "read_clocks: %s would arrive at %.3f ns, outside %.3f to %.3f" $inst_name $estimate $low $high]
     }
 
