@@ -117,16 +117,87 @@ def trivial(value):
     return ones < WIDTH // 50 or ones > WIDTH - WIDTH // 50
 
 
+def boundary_key(netlist, net, driver):
+    """What a boundary net stands for, as boundary_value keys it."""
+    if net.startswith("1'b"):
+        return None
+    if driver is None:
+        return "port " + net if net in netlist.inputs else None
+    name, pin = driver
+    if pin in ("Q", "Q_N"):
+        return "register " + register_name(name)
+    return f"output {name} {pin}"
+
+
+def support(simulation, net):
+    """Boundary keys that a net's logic depends on."""
+    keys = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if simulation.kind(current) != "logic":
+            key = boundary_key(simulation.netlist, current, simulation.driver.get(current))
+            if key is not None:
+                keys.add(key)
+            continue
+        name, pin = simulation.driver[current]
+        if name == "=":
+            stack.append(pin)
+            continue
+        cell_name, pins = simulation.netlist.instances[name]
+        stack.extend(pins.get(input_pin, "1'b0") for input_pin in simulation.cells[cell_name]["inputs"])
+    return keys
+
+
+SUPPORT_LIMIT = 16
+
+
+def same_function(target_check, target_net, base_check, base_net, inverted):
+    """Whether two nets agree on every value of their joint support.
+
+    Random signatures only suggest a match: a condition that needs many
+    register bits at once may never occur in WIDTH vectors. Supports wider
+    than SUPPORT_LIMIT are not enumerated and count as different."""
+    keys = sorted(support(target_check, target_net) | support(base_check, base_net))
+    if len(keys) > SUPPORT_LIMIT:
+        return False
+    total = 1 << len(keys)
+    for start in range(0, total, WIDTH):
+        patterns = {}
+        for index, key in enumerate(keys):
+            pattern = 0
+            for vector in range(WIDTH):
+                if ((start + vector) % total) >> index & 1:
+                    pattern |= 1 << vector
+            patterns[key] = pattern
+        value = boundary_value(patterns)
+        for check in (target_check, base_check):
+            check.boundary = value
+            check.values = {}
+        target_value = target_check.value(target_net)
+        base_value = base_check.value(base_net)
+        if inverted:
+            base_value = ~base_value & MASK
+        if target_value != base_value:
+            return False
+    return True
+
+
 # Usage: eco_cones.py BASE.v TARGET.v OUT_DIR LIBERTY...
 #
 # BASE.v is the routed netlist that the ECO starts from and TARGET.v the
 # resynthesized RTL. Both are simulated on the same random values of their
 # registers, macro outputs and inputs, matched by register name. A register
 # or macro input pin whose value differs from the base's is a changed point.
-# Its cone is traced back in the target until a net whose values some base
-# net carries, or its complement, so that the patch reuses all the base
-# logic that it can. Writes cones.v (the cones as logic over their leaves)
-# and cones.json (points, leaves and taps).
+# Its cone is traced back in the target until a net that some base net, or
+# its complement, equals, so that the patch reuses all the base logic that
+# it can. A match of random values is taken only when every value of the
+# two nets' joint inputs confirms it. Writes cones.v (the cones as logic
+# over their leaves) and cones.json (points, leaves and taps).
 def main():
     if len(sys.argv) < 5:
         fail("usage: eco_cones.py BASE.v TARGET.v OUT_DIR LIBERTY...")
@@ -144,6 +215,8 @@ def main():
     value = boundary_value(seeds)
     base_sim = Simulation(base, cells, value)
     target_sim = Simulation(target, cells, value)
+    base_check = Simulation(base, cells, value)
+    target_check = Simulation(target, cells, value)
 
     # Registers and macros of each netlist by their RTL name
     def state_elements(netlist):
@@ -229,8 +302,12 @@ def main():
                            "driver": list(driver) if driver else None}
             continue
         if not is_point and not trivial(signature) and signature in base_nets:
-            leaves[net] = {"kind": "match", "base": base_nets[signature]}
-            continue
+            confirmed = [(base_net, inverted) for base_net, inverted in base_nets[signature]
+                         if same_function(target_check, net, base_check, base_net, inverted)]
+            if confirmed:
+                leaves[net] = {"kind": "match", "base": confirmed}
+                continue
+            print(f"eco_cones: {net} only matches {base_nets[signature][0][0]} on random values, tracing on")
         name, pin = target_sim.driver[net]
         if name == "=":
             cone_cells[net] = ("=", {"A": pin}, "A")
