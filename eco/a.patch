@@ -330,19 +330,15 @@ Revision A: stream-error and overrun events sent as a count, so that two events 
      // Complete the frame that the closing pix_sof opened with one-beat lines, and let its rows finish
      task automatic end_open_frame();
          wait_stream();
-@@ -1881,13 +2072,19 @@
-             "config":        run_config();
-             "backpressure":  run_backpressure();
-             "reset":         run_reset();
--            "stream_errors": run_stream_errors();
-+            "stream_errors": begin
-+                run_stream_pairs();
-+                run_stream_errors();
-+            end
+@@ -1885,9 +2076,15 @@
              "limits":        run_limits();
              "near_rows":     run_near_rows();
              "row_edges":     run_row_edges();
-             "frame_cancel":  run_frame_cancel();
+-            "frame_cancel":  run_frame_cancel();
++            "frame_cancel": begin
++                run_stream_pairs();
++                run_frame_cancel();
++            end
              "finishing_row": run_finishing_row();
 -            "same_cycle":    run_same_cycle();
 +            "same_cycle": begin

@@ -28,6 +28,7 @@ build=${1:-build/formal_c1}
 here=tests/formal
 spec=$here/c1_gating.toml
 rtl_files=$(python3 -c 'import json; print(" ".join(f.removeprefix("build/src_a/") for f in json.load(open("design.json"))["files"]))')
+frozen_bench="model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv"
 
 # Read one field of the spec
 field() {
@@ -37,8 +38,8 @@ print(" ".join(d) if isinstance(d, list) else d)' "$spec" "$1"
 }
 
 # Build both revisions' sources
-sh scripts/revision_sources.sh "eco/a.patch eco/c.patch" "$build/c" $rtl_files
-sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch" "$build/c1" $rtl_files
+sh scripts/revision_sources.sh "eco/a.patch eco/c.patch" "$build/c" $rtl_files $frozen_bench
+sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch" "$build/c1" $rtl_files $frozen_bench
 
 # Prove one unit in one reset model; expect is pass or counterexample
 prove() {
@@ -121,7 +122,7 @@ for name in $faults; do
         continue
     fi
     copy=$build/fault_$name
-    if ! sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch $patch_file" "$copy/c1" $rtl_files > "$copy.log" 2>&1; then
+    if ! sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch $patch_file" "$copy/c1" $rtl_files $frozen_bench > "$copy.log" 2>&1; then
         sed 's/^/  /' "$copy.log"
         echo "c1_gating: FAIL, $patch_file does not apply to C1"
         failures=$((failures + 1))

@@ -28,6 +28,7 @@ build=${1:-build/formal_e}
 here=tests/formal
 spec=$here/e_memories.toml
 c1_files=$(python3 -c 'import json; print(" ".join(f.removeprefix("build/src_a/") for f in json.load(open("design.json"))["files"]))')
+frozen_bench="model/lmd_model_pkg.sv tb/lmd_tb_pkg.sv tb/lmd_tb.sv"
 rtl_files="$c1_files rtl/lmd_sram_1p_512x32.sv rtl/lmd_sram_1p_512x64.sv"
 
 # Read one field of the spec
@@ -42,8 +43,8 @@ if [ ! -f eco/e.patch ]; then
     echo "e_memories: FAIL, eco/e.patch does not exist"
     exit 1
 fi
-sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch" "$build/c1" $c1_files
-sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch eco/e.patch" "$build/e" $rtl_files
+sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch" "$build/c1" $c1_files $frozen_bench
+sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch eco/e.patch" "$build/e" $rtl_files $frozen_bench
 
 # Run one proof in one reset model; expect is pass or counterexample
 prove() {
@@ -133,7 +134,7 @@ for name in $faults; do
     fi
     copy=$build/fault_$name
     mkdir -p "$copy"
-    if ! sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch eco/e.patch $patch_file" "$copy/e" $rtl_files > "$copy.log" 2>&1; then
+    if ! sh scripts/revision_sources.sh "eco/a.patch eco/c.patch eco/c1.patch eco/e.patch $patch_file" "$copy/e" $rtl_files $frozen_bench > "$copy.log" 2>&1; then
         sed 's/^/  /' "$copy.log"
         echo "e_memories: FAIL, $patch_file does not apply to E"
         failures=$((failures + 1))

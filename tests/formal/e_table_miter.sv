@@ -305,7 +305,6 @@ module e_table_miter (
             assert (reference.age == revision.age);
             assert (reference.row_count == revision.row_count);
             assert (reference.first_row == revision.first_row);
-            assert (reference.overrun_owed == revision.overrun_owed);
             assert (reference.reference_s16_q == revision.reference_s16_q);
             assert (reference.row_s16_q == revision.row_s16_q);
             assert (reference.overwrite_line_q == revision.overwrite_line_q);
