@@ -36,7 +36,8 @@ working by reading only from the statement of work, the specification
 with its section on revision E, the floorplan, clock and grid scripts,
 the constraints and the layout picture and congestion map at global route
 (run record 30), before E's release layout. Every finding below was
-accepted and the plan changed, except G6, whose fix is the reason given,
+accepted and the plan changed, except G6, which the ECO script meets
+since run record 33,
 E5, which was not accepted for the reason given, and D5, D7 and D8, which
 stay open in D for the reasons given and are E's rules from the start.
 The column Spec marks the findings whose fix is a rule of the specification
@@ -359,9 +360,11 @@ is the project's own check, which CI runs on the placed layout.
        over 2,048 patterns, so the trace would stop there and lose the
        term.
      - moderate
-     - None in the flow. Sign-off's equivalence check proves B1's final
-       netlist equal to its resynthesized RTL netlist, so a wrong tap fails
-       sign-off. This change's terms come from registered accept pulses.
+     - ``scripts/eco_cones.py`` takes a match only when every value of
+       the two nets' joint inputs (at most 16) confirms it. On B's layout
+       of ``eco/a.patch`` the merge term of ``wait_flags``, which needs
+       eleven register bits at once, matched ``~new_valid`` over the 2,048
+       patterns and sign-off's equivalence check failed (run record 33).
      - no
      - * sign-off check equiv of revision B1 (run 17)
    * - C1

@@ -536,3 +536,44 @@ adjusted capacity. Area is the standard-cell area without fill.
      - not read
      - 0
      - 673,050, 673,598, 673,598, 688,044, 686,582, 689,552, 668,723
+   * - 33a
+     - ``eco/a.patch``, C and D with release 1.7's flow (working build,
+       eight threads)
+     - C, C1 at the tree stage; D after routing
+     - no tap inside the row table's window (C); five banks outside after
+       three passes (D)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 33b
+     - taps only inside the window; capture groups on C's and D's two-port
+       macros; routed read-clock stage on C (sign-off)
+     - GDS
+     - C +0.027, D -0.019
+     - 0.00, -0.02
+     - +0.054, +0.077
+     - not read
+     - 0
+     - 679,369, 678,671
+   * - 33c
+     - D's failing row-table read's gates beside its register (sign-off)
+     - GDS
+     - +0.012
+     - 0.00
+     - +0.077
+     - not read
+     - 0
+     - 678,671
+   * - 34
+     - Release 1.8: ``make signoff`` from a clean checkout of 7c8c54c, all
+       seven revisions, then ``signoff run --release`` on each (sign-off;
+       A, B, B1, C, C1, D, E)
+     - GDS
+     - +0.600, +0.600, +0.600, +0.027, +0.088, +0.012, +0.044
+     - 0.00
+     - +0.080, +0.060, +0.060, +0.054, +0.079, +0.077, +0.076
+     - not read
+     - 0
+     - 670,394, 670,807, 670,807, 679,369, 692,128, 678,671, 666,070
