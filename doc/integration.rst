@@ -20,11 +20,12 @@ C1 in the chip's smaller slot, with its own die, pin positions and views
 and C1's pin order (see `Revision D`_). Release 1.1
 laid revision A out again on a
 new floorplan, which moved the pins of the west and south edges; see
-`Changes from release 1.0`_. Every figure of revision C is from the
-sign-off runs and project checks of release 1.3 (README, section Release
-1.3), and every figure of C1 from those of release 1.5 and of D from those of
-release 1.6; A's, B's and B1's
-layouts are release 1.2's, and their figures are from those runs.
+`Changes from release 1.0`_. Release 1.8 laid all seven revisions out
+again, and every measured figure of a revision in this guide is from its
+sign-off runs and project checks (run record 34). The power on a simulated
+1080p frame is from ``make power-frame-c`` to ``power-frame-e`` on the same
+layouts (``tests/power/README.rst``), and the sections on changes from
+earlier releases give those releases' figures.
 
 Ports
 =====
@@ -154,26 +155,26 @@ stated:
    * - Figure
      - Measured
      - Limit
-   * - Worst output setup slack (``pt_data[5]``)
-     - +1.275 ns
+   * - Worst output setup slack (``pt_data[27]``)
+     - +1.347 ns
      - 0
    * - Worst output hold slack (``pt_data``), slow and fast corners
-     - +0.638 ns, +0.242 ns
+     - +0.612 ns, +0.220 ns
      - 0
    * - Worst setup slack of any path, with the ports at their budgets
-       (row-table read into row setup)
-     - +0.583 ns
+       (``pt_ready`` into the output stage)
+     - +0.600 ns
      - 0
    * - Skew of the 247 port registers about their mean clock arrival
-     - 0.236 ns
+     - 0.071 ns
      - 0.5 ns
 
 Clock
 =====
 
 ``clk`` (SDC clock ``core_clk``) is the only clock. It runs at 135 MHz in
-``func`` and 25 MHz in ``shift``. One tree from the ``clk`` pin reaches 4,984
-clock pins: the 4,888 scan flops, the 72 spare flops and the 24 clock pins
+``func`` and 25 MHz in ``shift``. One tree from the ``clk`` pin reaches 4,985
+clock pins: the 4,889 scan flops, the 72 spare flops and the 24 clock pins
 of the SRAMs (both
 ports of the ten two-port macros and the one port of each of the four
 single-port macros). It is built from sg13g2_buf_4, sg13g2_buf_8 and
@@ -197,24 +198,24 @@ under 4 ps:
      - Mean arrival at the registers (ns)
      - Skew at the port registers (ns)
    * - slow (1.08 V, 125 C)
-     - 1.394
-     - 0.236
-   * - typical (1.20 V, 25 C)
-     - 0.877
-     - 0.132
-   * - fast (1.32 V, -40 C)
-     - 0.583
+     - 1.363
      - 0.071
+   * - typical (1.20 V, 25 C)
+     - 0.861
+     - 0.051
+   * - fast (1.32 V, -40 C)
+     - 0.576
+     - 0.040
 
-The worst clock slew is 56.2 ps at the typical corner. The insertion delay
+The worst clock slew is 49.7 ps at the typical corner. The insertion delay
 and skew of each group of sinks are given below, from ``make clock-skew``
 on the layouts of the release, extracted with the technology LEF's via
 resistance and each corner's capacitance scaling as sign-off extracts them.
 The tree takes each line-buffer bank's read clock (``B_CLK``) one level up,
 so that it arrives ahead of the bank's 32 capture registers, as the plan's
-read budget wants (0 to 0.4 ns ahead). In revision A it arrives 0.025 to
-0.373 ns ahead at the slow corner, 0.021 to 0.228 ns at the typical one and
-0.012 to 0.139 ns at the fast one, and in revisions B and B1 within 4 ps of
+read budget wants (0 to 0.4 ns ahead). In revision A it arrives 0.091 to
+0.327 ns ahead at the slow corner, 0.050 to 0.205 ns at the typical one and
+0.014 to 0.132 ns at the fast one, and in revisions B and B1 within 4 ps of
 that. The clock skew check fails outside the budget. Revision B1's tree is
 revision B's, and its insertion delays below differ from B's by 1 ps at
 most.
@@ -231,94 +232,94 @@ most.
      - Revision B skew (ns)
    * - slow
      - line-buffer capture registers
-     - 1.395 to 1.654
-     - 0.258
-     - 1.395 to 1.654
-     - 0.259
+     - 1.317 to 1.566
+     - 0.249
+     - 1.317 to 1.566
+     - 0.249
    * - slow
      - lane registers
-     - 1.431 to 1.470
-     - 0.039
-     - 1.431 to 1.470
-     - 0.039
+     - 1.361 to 1.434
+     - 0.073
+     - 1.361 to 1.434
+     - 0.073
    * - slow
      - port registers
-     - 1.316 to 1.629
-     - 0.313
-     - 1.316 to 1.633
-     - 0.317
+     - 1.291 to 1.433
+     - 0.142
+     - 1.291 to 1.433
+     - 0.142
    * - slow
      - other flops
-     - 1.297 to 1.653
-     - 0.356
-     - 1.297 to 1.653
-     - 0.357
+     - 1.288 to 1.580
+     - 0.292
+     - 1.288 to 1.580
+     - 0.292
    * - slow
      - SRAM clock pins
-     - 1.342 to 1.342
-     - 0.000
-     - 1.342 to 1.342
-     - 0.000
+     - 1.165 to 1.490
+     - 0.325
+     - 1.165 to 1.490
+     - 0.325
    * - typical
      - line-buffer capture registers
-     - 0.880 to 1.029
-     - 0.149
-     - 0.880 to 1.029
-     - 0.149
+     - 0.838 to 0.972
+     - 0.134
+     - 0.838 to 0.972
+     - 0.134
    * - typical
      - lane registers
-     - 0.907 to 0.929
-     - 0.022
-     - 0.907 to 0.929
-     - 0.022
+     - 0.865 to 0.912
+     - 0.048
+     - 0.865 to 0.912
+     - 0.048
    * - typical
      - port registers
-     - 0.828 to 1.008
-     - 0.180
-     - 0.828 to 1.011
-     - 0.182
+     - 0.809 to 0.910
+     - 0.101
+     - 0.809 to 0.910
+     - 0.101
    * - typical
      - other flops
-     - 0.814 to 1.013
-     - 0.199
-     - 0.814 to 1.015
-     - 0.201
+     - 0.807 to 0.979
+     - 0.172
+     - 0.807 to 0.979
+     - 0.172
    * - typical
      - SRAM clock pins
-     - 0.839 to 0.839
-     - 0.000
-     - 0.839 to 0.839
-     - 0.000
+     - 0.737 to 0.958
+     - 0.220
+     - 0.737 to 0.958
+     - 0.220
    * - fast
      - line-buffer capture registers
-     - 0.587 to 0.677
-     - 0.090
-     - 0.587 to 0.677
-     - 0.090
+     - 0.565 to 0.653
+     - 0.088
+     - 0.565 to 0.653
+     - 0.088
    * - fast
      - lane registers
-     - 0.606 to 0.621
-     - 0.014
-     - 0.606 to 0.621
-     - 0.014
+     - 0.583 to 0.613
+     - 0.030
+     - 0.583 to 0.613
+     - 0.030
    * - fast
      - port registers
-     - 0.555 to 0.653
-     - 0.098
-     - 0.555 to 0.655
-     - 0.100
+     - 0.539 to 0.615
+     - 0.076
+     - 0.539 to 0.615
+     - 0.076
    * - fast
      - other flops
-     - 0.538 to 0.656
-     - 0.118
-     - 0.538 to 0.657
-     - 0.119
+     - 0.534 to 0.637
+     - 0.103
+     - 0.534 to 0.637
+     - 0.103
    * - fast
      - SRAM clock pins
-     - 0.557 to 0.557
-     - 0.000
-     - 0.557 to 0.557
-     - 0.000
+     - 0.498 to 0.653
+     - 0.156
+     - 0.498 to 0.653
+     - 0.156
 
 Reset and test mode
 ===================
@@ -368,7 +369,7 @@ shift simulation checks every chain of the final netlist of each revision.
 Scan chains
 ===========
 
-The 4,888 flops and the 72 spare flops form eight chains, chain ``n``
+The 4,889 flops and the 72 spare flops form eight chains, chain ``n``
 running from ``scan_in[n]`` to
 ``scan_out[n]``. The chains were stitched by location after the first global
 placement. The die was walked in rows of 30 um from south to north, west to
@@ -401,13 +402,13 @@ macro of the line buffer. Revisions B and B1 keep the chains unchanged.
      - 620
      - the fourth eighth
    * - 4
-     - 619
+     - 620
      - the fifth eighth
    * - 5
-     - 620
+     - 619
      - the sixth eighth
    * - 6
-     - 619
+     - 620
      - the seventh eighth
    * - 7
      - 620
@@ -446,23 +447,23 @@ corner, and finds the following drop inside the block.
      - Revision B
      - Revision B1
    * - Power, bench workload, typical corner
-     - 53.3 mW
-     - 53.3 mW
-     - 53.4 mW
+     - 53.8 mW
+     - 53.8 mW
+     - 53.8 mW
    * - Static drop, ``VDD``
-     - 0.071% (0.85 mV)
-     - 0.072% (0.86 mV)
-     - 0.072% (0.86 mV)
+     - 0.076% (0.91 mV)
+     - 0.076% (0.91 mV)
+     - 0.076% (0.91 mV)
    * - Static drop, ``VSS``
-     - 0.082% (0.98 mV)
-     - 0.082% (0.98 mV)
-     - 0.082% (0.98 mV)
+     - 0.073% (0.88 mV)
+     - 0.073% (0.88 mV)
+     - 0.073% (0.88 mV)
 
 The figures are from the sign-off runs of the release (``runs/signoff.csv``).
 The block therefore takes 0.08% of the 3% budget, and your grid from the
 supply to the block's TopMetal1 pins must stay within 2.92% at the block's
-current. The worst drop is at clock buffers in the street between the
-line-buffer column and the row table (release 1.1: 0.66%, at capture
+current. The worst drop is at clock buffers (``clkbuf_5_1_0_clk`` on
+``VDD``, ``clkbuf_7_30__f_clk`` on ``VSS``) (release 1.1: 0.66%, at capture
 registers whose rails had no via up to the straps). The analysis sees the
 SRAMs only as their abstracts with their Liberty power, so the drop inside
 a macro is not in these figures, and the drop at the SRAMs is an estimate.
@@ -557,22 +558,22 @@ views and limits.
      - 0.8 ns
    * - Cells added by the ECO
      -
-     - 72 (69 hold buffers, 3 slew buffers)
+     - 57 (57 hold buffers, 0 slew buffers)
    * - Cells resized or moved by the ECO
      -
-     - 8 (6 resized, 2 moved)
+     - 4 (4 resized, 0 moved)
    * - Hold-buffer share of cell area
-     - 1.30%
-     - 1.37%
+     - 1.42%
+     - 1.48%
    * - Worst setup slack, slow corner
-     - +0.583 ns
-     - +0.585 ns
+     - +0.600 ns
+     - +0.600 ns
    * - Worst hold slack, fast corner
-     - +0.068 ns
-     - +0.047 ns
+     - +0.080 ns
+     - +0.060 ns
    * - Worst transition, slow corner
-     - 0.614 ns (``channel_in_239344/A``)
-     - 0.606 ns (``rebuffer4739/A``)
+     - 0.608 ns (``max_length9888/A``)
+     - 0.608 ns (``max_length9888/A``)
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -609,20 +610,20 @@ floorplan, grid and pin routing, and its limits are B's.
      - as revision A
      - as revision B
    * - Mean clock arrival at the registers, slow / typical / fast
-     - 1.395 / 0.877 / 0.583 ns
-     - 1.395 / 0.877 / 0.583 ns
+     - 1.363 / 0.861 / 0.576 ns
+     - 1.363 / 0.861 / 0.576 ns
    * - Worst setup slack, slow corner
-     - +0.585 ns
-     - +0.585 ns
+     - +0.600 ns
+     - +0.600 ns
    * - Worst hold slack over 60 ps, fast corner
-     - +0.047 ns
-     - +0.042 ns
+     - +0.060 ns
+     - +0.060 ns
    * - Worst transition, slow corner
-     - 0.606 ns
-     - 0.749 ns (``spare_06_nand2_1/B``, a patch net)
+     - 0.608 ns
+     - 0.705 ns (``spare_11_aoi21_0/B1``, a patch net)
    * - Power, bench workload, typical corner
-     - 53.3 mW
-     - 53.4 mW
+     - 53.8 mW
+     - 53.8 mW
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS
@@ -662,38 +663,38 @@ clock tree, scan chains and views (``views/C/``).
      - as revision A
      - as revision B
    * - Mean clock arrival at the registers, slow / typical / fast
-     - 1.395 / 0.877 / 0.583 ns
-     - 1.416 / 0.895 / 0.601 ns
+     - 1.363 / 0.861 / 0.576 ns
+     - 1.395 / 0.882 / 0.594 ns
    * - Port register skew, slow corner
-     - 0.236 ns
-     - 0.254 ns
+     - 0.071 ns
+     - 0.359 ns
    * - Worst setup slack, slow corner
-     - +0.585 ns
-     - +0.032 ns
+     - +0.600 ns
+     - +0.027 ns
    * - Worst hold slack over 60 ps, fast corner
-     - +0.047 ns
-     - +0.035 ns
+     - +0.060 ns
+     - +0.054 ns
    * - Worst transition, slow corner
-     - 0.606 ns
-     - 0.727 ns
+     - 0.608 ns
+     - 0.604 ns
    * - Power, bench workload, typical corner
-     - 53.3 mW
-     - 65.3 mW
+     - 53.8 mW
+     - 62.2 mW
    * - Static IR drop inside the block
      - 0.08%
-     - 0.09%
+     - 0.10%
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, and from release 1.4 also at the release bars
 
-The block's share of the static drop is 0.09% of the 3% per rail, so your
+The block's share of the static drop is 0.10% of the 3% per rail, so your
 grid may take the rest, as for B. The power rises with the clock and with
 the larger output stage. The bench workload keeps rows in flight in about
 half of all cycles. On 1080p60 video, where that share is about 4%, C is
 estimated to draw about 39 mW at the typical corner, most of it clock
 power (run record 23). This is an estimate from the workload's figures,
-not a sign-off result, so budget your supply for the 65.3 mW. Time C with its own views. Its point-port
-registers are clocked later than the mean arrival by about 0.3 ns, inside
+not a sign-off result, so budget your supply for the 62.2 mW. Time C with its own views. Its point-port
+registers are clocked later than the mean arrival by about 0.4 ns, inside
 sign-off's 0.5 ns, so that ``pt_ready`` and ``pt_data`` share the port's
 1.44 ns, and the Liberty arcs at those pins include it.
 
@@ -717,34 +718,34 @@ clock tree, scan chains and views (``views/C1/``) are its own.
      - 6.250 ns, as B
      - the same
    * - Mean clock arrival at the port registers, slow / typical / fast
-     - 1.416 / 0.895 / 0.601 ns
-     - 1.634 / 1.027 / 0.683 ns
+     - 1.395 / 0.882 / 0.594 ns
+     - 1.491 / 0.939 / 0.624 ns
    * - Port register skew, slow corner
-     - 0.254 ns
-     - 0.257 ns
+     - 0.359 ns
+     - 0.368 ns
    * - Worst setup slack, slow corner
-     - +0.032 ns
-     - +0.012 ns
+     - +0.027 ns
+     - +0.088 ns
    * - Worst hold slack over 60 ps, fast corner
-     - +0.035 ns
-     - +0.039 ns
+     - +0.054 ns
+     - +0.079 ns
    * - Worst transition, slow corner
-     - 0.727 ns
-     - 0.589 ns
+     - 0.604 ns
+     - 0.608 ns
    * - Power, bench workload, typical corner
-     - 65.3 mW
-     - 51.0 mW
+     - 62.2 mW
+     - 51.4 mW
    * - Power, a simulated 1080p frame, typical corner
-     - 33.9 mW
-     - 20.0 mW
+     - 30.2 mW
+     - 19.7 mW
    * - Static IR drop inside the block
-     - 0.09%
-     - 0.09%
+     - 0.10%
+     - 0.10%
 
-C1's insertion delay is about 0.2 ns longer than C's, because its leaf
+C1's insertion delay is about 0.1 ns longer than C's, because its leaf
 buffers are fewer and drive more sinks each, so balance your clock to its
 own Liberty arcs rather than C's. Scan shift is as in C: every gate is open
-while ``scan_en`` is high. Budget your supply for the 51.0 mW of the
+while ``scan_en`` is high. Budget your supply for the 51.4 mW of the
 workload. The frame figure is from a simulation of one frame on the routed
 netlist (``tests/power/README.rst``) and is lower because rows are fetched
 in fewer cycles.
@@ -807,8 +808,8 @@ and TopMetal2 over the block is yours.
 
 The pixel pins face the second and third line-buffer channels from the
 south, and the point port the output FIFO's channel in the south-east
-corner, as in C1. The figures below are from D's sign-off in the release run of 1.6 (run
-record 29), equal to run record 28's:
+corner, as in C1. The figures below are from D's sign-off in the release run of 1.8 (run
+record 34):
 
 .. list-table::
    :header-rows: 1
@@ -821,33 +822,33 @@ record 29), equal to run record 28's:
      - 2,330.40 x 1,553.58 um
      - 2,018.88 x 1,345.68 um
    * - Mean clock arrival at the port registers, slow / typical / fast
-     - 1.634 / 1.027 / 0.683 ns
-     - 1.559 / 0.990 / 0.668 ns
+     - 1.491 / 0.939 / 0.624 ns
+     - 1.530 / 0.963 / 0.637 ns
    * - Port register skew, slow corner
-     - 0.257 ns
-     - 0.327 ns
+     - 0.368 ns
+     - 0.273 ns
    * - Worst setup slack, slow corner
+     - +0.088 ns
      - +0.012 ns
-     - +0.076 ns
    * - Worst hold slack over 60 ps, fast corner
-     - +0.039 ns
-     - +0.046 ns
+     - +0.079 ns
+     - +0.077 ns
    * - Worst transition, slow corner
-     - 0.589 ns
-     - 0.591 ns
+     - 0.608 ns
+     - 0.598 ns
    * - Power, bench workload, typical corner
-     - 51.0 mW
-     - 50.7 mW
+     - 51.4 mW
+     - 46.8 mW
    * - Power, a simulated 1080p frame, typical corner
-     - 20.0 mW
-     - 19.4 mW
+     - 19.7 mW
+     - 15.6 mW
    * - Static IR drop inside the block
-     - 0.09%
-     - 0.09%
+     - 0.10%
+     - 0.08%
 
 Balance your clock to D's own Liberty arcs: its mean insertion delay is
-75 ps shorter than C1's at the slow corner. The power figures and the
-supply straps' pitch are C1's, so budget D's supply as C1's.
+39 ps longer than C1's at the slow corner. D draws 4.6 mW less than C1
+on the workload and has C1's supply straps, so C1's supply budget covers it.
 
 Revision E
 ==========
@@ -949,7 +950,7 @@ and the write masks to all ones.
 The 512-deep cells are read in two cycles inside the block. The timing
 views leave out the block's internal multicycle paths, as the view writer
 does with every exception that names ``-through`` or ``-to``; no such path
-reaches a port. The figures below are from E's sign-off (run record 31):
+reaches a port. The figures below are from E's sign-off (run record 34):
 
 .. list-table::
    :header-rows: 1
@@ -959,32 +960,32 @@ reaches a port. The figures below are from E's sign-off (run record 31):
      - Revision D
      - Revision E
    * - Mean clock arrival at the port registers, slow / typical / fast
-     - 1.559 / 0.990 / 0.668 ns
-     - 1.491 / 0.949 / 0.641 ns
+     - 1.530 / 0.963 / 0.637 ns
+     - 1.511 / 0.953 / 0.638 ns
    * - Port register skew, slow corner
-     - 0.327 ns
-     - 0.275 ns
+     - 0.273 ns
+     - 0.260 ns
    * - Worst setup slack, slow corner
-     - +0.076 ns
-     - +0.052 ns
+     - +0.012 ns
+     - +0.044 ns
    * - Worst hold slack over 60 ps, fast corner
-     - +0.046 ns
-     - +0.061 ns
+     - +0.077 ns
+     - +0.076 ns
    * - Worst transition, slow corner
-     - 0.591 ns
-     - 0.614 ns
+     - 0.598 ns
+     - 0.600 ns
    * - Power, bench workload, typical corner
-     - 50.7 mW
+     - 46.8 mW
      - 45.2 mW
    * - Power, a simulated 1080p frame, typical corner
-     - 19.4 mW
-     - 14.8 mW
+     - 15.6 mW
+     - 14.4 mW
    * - Static IR drop inside the block
-     - 0.09%
+     - 0.08%
      - 0.09%
 
 Balance your clock to E's own Liberty arcs: its mean insertion delay is
-68 ps shorter than D's at the slow corner. E draws 5.4 mW less than D on
+19 ps shorter than D's at the slow corner. E draws 1.6 mW less than D on
 the workload, so D's supply budget covers it.
 
 Changes from release 1.1

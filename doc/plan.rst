@@ -1786,8 +1786,10 @@ its capture group is only checked: first the leaf buffers that drive
 only far capture registers, then each macro's first read-clock buffer,
 then the size of the buffer that drives the macro pin. A tap goes only on a
 free tree net driven by an ``sg13g2_buf_8`` or larger, within 800 um and
-within the fanout limit. Hold and the macro input pins are then repaired
-again.
+within the fanout limit. On D's layout the stage then moves the gates, at
+most two, of each read path from a single-port macro that still misses
+setup to the nearest free sites beside its capture register. Hold and the
+macro input pins are then repaired again.
 
 Revision D
 ==========

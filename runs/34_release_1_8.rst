@@ -137,6 +137,37 @@ working build, whose layouts are the clone's byte for byte). B's ECO added
 including the nine flops of the flags, and moved, added and resized no
 cell.
 
+Excerpts
+========
+
+The last line of each level in the main run and in its ``--release`` run::
+
+    SIGNOFF PASS lmd: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS lmd_b: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS lmd_b1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS lmd_c: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS lmd_c1: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS lmd_d: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS lmd_e: 31 passed; not applicable: levels, faults, record
+
+    SIGNOFF PASS lmd: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS lmd_b: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS lmd_b1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS lmd_c: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS lmd_c1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS lmd_d: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS lmd_e: 32 passed; not applicable: levels, faults
+
+D's worst setup path in sign-off, the row-table read whose gates the
+routed stage moved beside the entry register (slow corner, ``func``)::
+
+    1.3284 ^ u_config.g_table[1].u_table.u_macro/A_CLK
+    6.8099 ^ u_config.g_table[1].u_table.u_macro/A_DOUT[1]
+    7.1000 v remap11148/Y (sg13g2_a22oi_1)
+    7.2238 ^ remap11149/Y (sg13g2_inv_2)
+    7.2248 ^ u_row_setup.entry_q[1]$_DFF_PP0_/D
+    0.0125   slack (MET)
+
 Project checks
 ==============
 
